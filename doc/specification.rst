@@ -1,0 +1,726 @@
+========================
+HOSUR-LDPC specification
+========================
+
+HOSUR-LDPC is a decoder cluster of the SSD controller. It corrects codewords
+of a quasi-cyclic LDPC code over GF(64) by symbol flipping and returns each
+2 KB sector with a status word. The top level ``hosur_ldpc`` contains eight
+identical engines (``ldpc_engine``, instances ``u_engine_0`` to
+``u_engine_7``), a dispatcher that loads each codeword into an idle engine, a
+collector that returns the results, and APB registers with counters for every
+engine. The cluster is built in ASAP7 for a core clock of 1.41 GHz, with its
+record memories on the fakeram7_256x256 macro. You find the ports, the beats
+and the registers in the HOSUR-LDPC interface, and the record banks in the
+HOSUR-LDPC memory map.
+
+Data flow
+=========
+
+A codeword arrives on the 256-bit input stream as 432 beats of eight symbols.
+Each symbol comes as its three most likely values with their reliabilities.
+The dispatcher takes the tag from the first beat, chooses the lowest-numbered
+idle engine and sends the beats to it on the load bus of its row. The engine
+writes one 64-bit record per symbol and builds the syndrome of the hard
+decisions while the records arrive.
+
+The engine then decodes. An iteration visits the 3,456 symbols as 288 words of
+12 symbols, one word per cycle. Each of the three checks of a symbol offers
+the value that would satisfy that check. Offers that match a channel
+candidate are counted in the vote table of the symbol, and the symbol flips
+when its best count reaches the threshold. A flip updates its three checks
+before any later word that shares one of them reads it. Decoding stops when
+the syndrome is zero or after the configured number of iterations.
+
+Last, the engine unloads its 3,072 data symbols in order. The collector takes
+finished engines in turn, packs the symbols into 128-bit beats, computes the
+CRC-32 of the sector, compares it with the CRC stored in the metadata and
+ends the codeword with a status beat. Codewords leave in the order in which
+they finish, and the tag in the status beat identifies each one.
+
+Code
+====
+
+Field
+-----
+
+Symbols are elements of GF(64) built on x^6 + x + 1. Bit i of a symbol is the
+coefficient of alpha^i, where alpha is a root of that polynomial, and addition
+is XOR.
+
+Parity-check matrix
+-------------------
+
+The parity-check matrix H has 4 row blocks and 36 column blocks of 96 x 96
+circulants, which gives 384 checks and 3,456 variables. Column block j uses
+three of the four row blocks, all but its missing row. Variable v = 96j + i
+(i from 0 to 95) belongs to check (i + offset[r][j]) mod 96 of each used row
+block r, with coefficient h[r][j]. The syndrome of a check is the sum of
+h[r][j] x over its variables, and a codeword has all 384 syndromes zero.
+Blocks 0 to 31 carry the 3,072 data symbols and blocks 32 to 35 the 384
+parity symbols. The three checks of a variable are called a, b and c in
+increasing order of their row block.
+
+The table gives the missing row of every block, the ring offsets of all four
+row blocks and the four coefficients, where a coefficient of 0 marks the
+missing row. Every row block has an offset in every column block, the missing
+one included, because the syndrome file steps all four rings at every word
+(see `Syndrome file`_).
+
+=====  ===========  ========  ========  ========  ========  ===  ===  ===  ===
+Block  Missing row  Offset 0  Offset 1  Offset 2  Offset 3  h 0  h 1  h 2  h 3
+=====  ===========  ========  ========  ========  ========  ===  ===  ===  ===
+    0            1        19        82         7        38    1    0   41   39
+    1            0        24        86        16        39    0   30   63   16
+    2            2        26        91        18        42   40   51    0   62
+    3            0        30         7        25        47    0   48   15   14
+    4            3        34        12        34        54   46    9   36    0
+    5            3        38        18        41        59   38   26    9    0
+    6            3        43        25        47        69   38   55   45    0
+    7            3        49        30        48        73   10   11   23    0
+    8            1        53        35        53        75   44    0   55   54
+    9            0        62        40        57        79    0   55    4   24
+   10            3        69        46        67        91    2   48   60    0
+   11            0        69        53        69         5    0   44   43   32
+   12            3        71        61        73         6   29    6    3    0
+   13            3        73        61        83        17   45   46   29    0
+   14            0        77        66        83        19    0   51    9   25
+   15            3        80        68        84        31   61   42   18    0
+   16            2        83        72         0        41   50    4    0    3
+   17            1        84        74         2        48   34    0    3   12
+   18            0         0        78        13        53    0   15   40   47
+   19            2         9        87        23        61   19   34    0    8
+   20            0        17        89        23        64    0   49   37   20
+   21            0        26         1        23        69    0   12    3   38
+   22            0        29        12        28        69    0    7   31   10
+   23            0        37        23        33        69    0   49   58   17
+   24            3        43        25        33        70   58   56    8    0
+   25            1        54        27        35        72   36    0   51   53
+   26            3        57        34        41        79    6   44   22    0
+   27            0        66        44        48        86    0    9   52   15
+   28            1        68        54        57         0   15    0   22   38
+   29            3        76        56        57         8   29   52   23    0
+   30            3        83        58        63         9   37   50   62    0
+   31            1        89        60        71        15   46    0   43    1
+   32            0         4        61        80        15    0   37   59    5
+   33            1         7        70        86        24   47    0   18   37
+   34            2         8        74        87        35   36   54    0   12
+   35            3        18        77         1        37    1   48   35    0
+=====  ===========  ========  ========  ========  ========  ===  ===  ===  ===
+
+Properties of the table
+-----------------------
+
+The model checks three properties of the table:
+
+* It meets the separation rule of the flip loop (see `Separation rule`_).
+* The parity part, the 384 x 384 matrix of blocks 32 to 35, is invertible
+  over GF(64), so the model encodes by solving for the parity symbols. Blocks
+  32 to 35 miss rows 0, 1, 2 and 3 in turn.
+* No 4-cycle has a coefficient product of 1. Blocks j1 and j2 with two rows
+  r1 and r2 used by both form 4-cycles when offset[r1][j1] - offset[r2][j1] -
+  offset[r1][j2] + offset[r2][j2] is 0 mod 96. That happens for 33 block
+  pairs, and for none of them is h[r1][j1] h[r2][j2] / (h[r2][j1] h[r1][j2])
+  equal to 1.
+
+Separation rule
+---------------
+
+Word g = 8j + w holds symbols 12w to 12w + 11 of block j, and an iteration
+visits words 0 to 287 in order. Word g samples its checks in its cycle 2, and
+its update lands in its cycle 9, which is cycle 2 of word g + 7 (see
+`Pipeline`_). A sample includes an update that lands in its own cycle. The
+engine therefore equals the serial schedule when two words that share a
+check are at least 7 words apart in the cyclic order of the 288 words,
+across the wrap from word 287 to word 0 of the next iteration as well.
+
+Within a word the 12 lanes use 12 different checks of each row, and the 8
+words of a block cover each row's 96 checks once, so the words of one block
+never share a check. Let the step d[r][j] = (offset[r][j+1] - offset[r][j])
+mod 96, with block 0 following block 35. Word w of block j uses the checks
+offset[r][j] + 12w to offset[r][j] + 12w + 11 (mod 96) of row r. With a step
+from 0 to 12, word w' of block j + 1 can share a check with word w only for
+w' = w (8 words apart), for w' = w - 1 (7 apart) and for w = 0 with w' = 7
+(15 apart). Words two or more blocks apart are at least 9 words apart. The
+rule therefore holds when every step lies in 0 to 12.
+
+In the table every step of every row lies in 0 to 12, the wrap from block 35
+to block 0 included, and the steps of each row add up to 192, two full turns
+of 96. The least distance between two words that share a check is 7.
+
+Formats
+=======
+
+The beats at the ports are given in the HOSUR-LDPC interface. The formats
+below are shared by the model and the engine.
+
+Symbol field
+------------
+
+Every input symbol is a 30-bit field of three candidates, most reliable first.
+
+=====  ====  =================
+Bits   Name  Meaning
+=====  ====  =================
+5:0    c0    First candidate
+9:6    r0    Reliability of c0
+15:10  c1    Second candidate
+19:16  r1    Reliability of c1
+25:20  c2    Third candidate
+29:26  r2    Reliability of c2
+=====  ====  =================
+
+The channel usually gives r0 >= r1 >= r2, but the decoder must not depend on
+that order.
+
+Record
+------
+
+Each engine keeps one 64-bit record per symbol.
+
+=====  =======  ====================
+Bits   Name     Meaning
+=====  =======  ====================
+5:0    x        Hard decision
+35:6   channel  Symbol field as received
+41:36  y0       Value of vote entry 0
+44:42  n0       Count of vote entry 0
+50:45  y1       Value of vote entry 1
+53:51  n1       Count of vote entry 1
+59:54  y2       Value of vote entry 2
+62:60  n2       Count of vote entry 2
+63              Always 0
+=====  =======  ====================
+
+The vote table is sorted by count, highest first. A count of 0 marks an empty
+entry, whose value is then 0. At load a record holds x = c0, the symbol field
+and an empty table.
+
+Data bit stream
+---------------
+
+The 3,072 data symbols form a bit stream in which symbol n occupies bits 6n
+to 6n + 5, least significant bit first. Byte m is made of stream bits 8m to
+8m + 7, with bit 8m as its least significant bit. Bytes 0 to 2047 are the
+sector and bytes 2048 to 2303 the metadata. The first four metadata bytes
+(stream bytes 2048 to 2051) hold the CRC-32 of the sector, least significant
+byte first.
+
+The CRC is the reflected CRC-32 of IEEE 802.3 (polynomial 0xEDB88320 in
+reflected form, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over bytes 0
+to 2047 in order, each byte least significant bit first. It equals
+``zlib.crc32`` of the 2,048 bytes.
+
+Decoding
+========
+
+The model and the RTL agree bit for bit on every record, count and flag.
+
+Schedule
+--------
+
+Word g = 8j + w (w from 0 to 7) holds symbols i = 12w + l of block j in lanes
+l = 0 to 11. An iteration visits words 0 to 287 in order. The result equals
+that of a serial decoder that visits the words in order, and the lanes of a
+word in any order, since they share no check. Every visit sees every flip of
+every earlier visit.
+
+Visit
+-----
+
+A visit of one symbol with hard decision x and checks a, b and c takes these
+steps:
+
+1. Sample the syndromes s_a, s_b and s_c as they stand after every earlier
+   visit.
+2. Form one offer per check, o_k = x + s_k / h_k in GF(64), which is the
+   value of x that would make that check zero.
+3. Score each offer. An offer equal to x scores 0. Otherwise it scores
+   2 + r0[3] if it equals c0, else 2 + r1[3] if it equals c1, else 2 + r2[3]
+   if it equals c2, where r[3] is the top bit of the reliability. An offer
+   that is no channel candidate scores 0.
+4. Fold the three offers into the vote table in the order a, b, c (see
+   `Fold`_).
+5. Decide the flip (see `Flip`_).
+6. Write back the record with the new hard decision x', the unchanged symbol
+   field and the table.
+
+Scores are 2 or 3, so thresholds of 1 and 2 act alike.
+
+Fold
+----
+
+Folding an offer o with score s changes the table as follows:
+
+* A score of 0 changes nothing.
+* If an entry has a nonzero count and the value o, the first such entry adds
+  s to its count, which saturates at 7.
+* Otherwise, if an entry is empty, the lowest empty entry becomes (o, s).
+* Otherwise, if n2 is less than s, entry 2 is replaced by (o, s).
+* Otherwise the offer is dropped.
+
+The entry that changed then moves up past every entry with a strictly smaller
+count. Entries with equal counts keep their order, so the older one stays
+ahead.
+
+Flip
+----
+
+If n0 is at least the threshold, the symbol flips to x' = y0, the table is
+cleared to three empty entries and every check k of the symbol takes
+s_k + h_k (x + x'). Otherwise x' = x and the folded table is kept.
+
+Counts saturate, so without the clear a wrong flip backed by a count of 7
+could never be undone. After the clear the new decision starts with no votes,
+and correct offers can flip it back. Because an offer equal to x scores 0 and
+a flip clears the table, y0 never equals x.
+
+Stop rule
+---------
+
+Decoding ends in one of three ways:
+
+* If the syndrome is zero after the load, no word is visited, and the
+  codeword reports 0 iterations and a zero syndrome. An error-free codeword
+  thus takes no decoding time.
+* If the update of a word leaves the whole syndrome zero, decoding stops after
+  that word. The codeword reports the iteration of that word, counted from 1,
+  and a zero syndrome. Later words are not visited.
+* Otherwise decoding stops after cfg_max_iter full iterations and reports
+  cfg_max_iter iterations and a nonzero syndrome.
+
+When the engine sees the zero syndrome, it has already read the words behind
+the stop word. They are squashed, so none flips and their records stay as
+they were. In the serial schedule these visits would change nothing either,
+because every check they sample is already zero. The engine must not count
+them, so a stop word at the end of an iteration does not start the next one.
+
+The threshold (cfg_threshold, 1 to 7, default 3) and the iteration limit
+(cfg_max_iter, 1 to 20, default 20) are taken by each engine with the first
+beat of its codeword and kept until its status beat.
+
+Framing
+-------
+
+A codeword ends with its tlast beat, and the dispatcher and the engine both
+trust tlast rather than a count of beats. A codeword that ends early (fewer
+than 432 beats) is padded with zero records (x = 0, symbol field 0, empty
+table), which add nothing to the syndrome, and is decoded normally. A
+codeword that ends late is cut at beat 432 by the dispatcher, which drops the
+beats after it up to and including the one with tlast. Both cases report a
+framing error in the status word, and neither skips the zero check after the
+load or the decoding. The engine also ends a load by itself after 432 beats,
+which the dispatcher never makes it do.
+
+Engine
+======
+
+Units
+-----
+
+==============================  ====================
+Unit                            Function
+==============================  ====================
+``engine_ctrl``                 Load, decode and unload sequencing, the iteration count and the stop rule
+``code_table``                  For each column block the three used rows, offsets, steps, coefficients and inverse coefficients
+``record_mem``                  Record banks on six ``sram_256x256``, set select and write-back
+``syndrome_file``               Four rings of 96 six-bit checks with rotation, update and forwarding
+``candidate_gen``               For each lane and check, the offer and its score
+``merge_sorter``                For each lane, the three folds and the flip decision
+``syndrome_delta``              For each lane, h (x + x') for the three checks of a flipped symbol
+``load_unit``, ``unload_unit``  Record initialization with the initial syndrome, and the read-out of the data symbols in order
+==============================  ====================
+
+The number of lanes P is the ``LANES`` parameter of ``ldpc_engine``. It is 12
+and the top never overrides it.
+
+Pipeline
+--------
+
+A word passes a pipeline of ten cycles, counted from its address cycle, and
+a new word enters every cycle.
+
+======  ====================
+Cycle   Work
+======  ====================
+0       Word address registered (set g mod 2, address g / 2), with the block, the word within it and the block's row of the code table
+1       SRAM access in the three macros of the set
+2       Record registered after the set select, three syndromes sampled per lane with same-cycle forwarding
+3 to 6  Offers, scores, the three folds and the flip decision
+7 to 8  Deltas h (x + x') for the three checks
+9       Syndrome update applied and record written back
+======  ====================
+
+The update of word g lands in cycle 9, the sample cycle of word g + 7, and the
+separation rule keeps every word that shares a check with word g at least
+that far behind it. Updates are applied as XOR at the file, so two updates of
+one check in flight are never lost.
+
+Syndrome file
+-------------
+
+The syndrome file holds four rings, one per row block, of 96 six-bit
+registers S_r[0] to S_r[95], 2,304 bits in all. The rings rotate so that each
+lane always reads and writes fixed positions:
+
+* Alignment. While aligned to word g = 8j + w, S_r[p] holds check
+  (p + 12w + offset[r][j]) mod 96 of row r.
+* Step. Moving to word g + 1, S'_r[p] = (S_r + U_r)[(p + 12 + e) mod 96],
+  where U_r is the update landing in that cycle, e = 0 for w < 7 and
+  e = d[r][j] for w = 7. A fixed rotation by 12 followed by a shifter for e
+  (stages of 1, 2, 4 and 8) is one way to build it.
+* Sample. Lane l of word g reads row r at position l as (S_r + U_r)[l], so a
+  sample includes the update that lands in its own cycle.
+* Update. The update of word g lands while the ring is aligned to word g + 7.
+  Lane l adds its delta for row r at position (l + 12 - delta) mod 96, where
+  delta = d[r][j] for w >= 1 and 0 for w = 0. Updates reach positions 0 to 23
+  only.
+* Zero flag. The NOR of all 2,304 bits.
+
+The rings are cleared when a load starts. They step once for each load word,
+and once per cycle while decoding, from the first sample to the last update.
+A pass of 288 steps turns each ring by 288 x 12 + 192 = 3,648 positions,
+which is 38 full turns, so the rings are aligned to word 0 again.
+
+Record memory
+-------------
+
+Records are kept in two sets of three ``sram_256x256`` macros. Word g lies in
+set g mod 2 at address g / 2 (0 to 143). Macro m of a set holds lanes 4m to
+4m + 3, with lane 4m + k in bits 64k + 63 to 64k. These six macros replace
+the sixteen fakeram_256x64 of the first plan, which the memory release
+withdrew. The HOSUR-LDPC memory map gives the banks before and after in full.
+
+Decode reads alternate between the sets every cycle. The write-back of word g
+in its cycle 9 goes to set g mod 2 while word g + 9 is read from the other
+set, because 9 is odd. A gap in the read sequence must therefore last an
+even number of cycles. The address and enable are registered at one clock
+edge, the macro samples them at the next, its data is valid 218 ps after that
+edge, and the record register takes it through the set select at the third
+edge. The read thus stays at two cycles from the registered address to the
+registered record. Every write covers a whole 256-bit macro word, since the
+macro has no write mask.
+
+Load and unload
+---------------
+
+Load beat b carries the 4-symbol groups 2b and 2b + 1. Group q goes to word
+q / 3, macro q mod 3, set (q / 3) mod 2 and address (q / 3) / 2, so the two
+groups of a beat always use two different macros. Word 2m is complete after
+beat 3m + 1 and word 2m + 1 after beat 3m + 2. When a word is complete, lane
+l adds its contribution h[r][j] c0 at position l of each used ring, and then
+the rings step.
+
+The unload reads both sets at one address a, which gives words 2a and 2a + 1
+(symbols 24a to 24a + 23), for a = 0 to 127, and sends 192 result beats of 16
+symbols. It starts only after every write-back has landed.
+
+An engine is busy for the load (432 cycles), N iterations of 288 cycles, the
+unload (192 cycles), and at most 32 cycles for the pipeline drain (about 12)
+and the hand-over to the next codeword. That is 2,384 cycles at N = 6 and
+6,416 cycles at N = 20.
+
+Assertions and covers
+---------------------
+
+The engine RTL carries these assertions, written over existing registers so
+that they add no cells. Each has a cover of its antecedent, and the engine
+testbench must hit every cover.
+
+=======================================================================  ====================
+Assertion                                                                Cover
+=======================================================================  ====================
+A read and a write never address the same set in one cycle               A read and a write in the same cycle
+The select of the read data equals the set addressed two cycles earlier  Each set selected
+No unload read while a write-back is pending                             The first unload read right after the last write-back
+No sample while an update to its check is pending                        A sample that includes an update landing in the same cycle
+Zero stop (cover only)                                                   The zero flag rising with a flip in flight
+=======================================================================  ====================
+
+Top level
+=========
+
+Dispatcher
+----------
+
+The west strip holds the input port registers and the dispatcher. A skid
+buffer of two entries lets ``s_axis_tready`` come from a flop. At each
+codeword start the dispatcher picks the lowest-numbered idle engine without a
+lost cycle and takes the tag from ``s_axis_tuser`` of the first beat. It
+sends the beats, the tag and the framing flag on the load bus of the row
+(row 0 for engines 0 to 3, row 1 for engines 4 to 7), with one load_valid for
+each engine. A load bus takes one cycle from its strip register to the pin
+register of the engine. On a late tlast the dispatcher raises load_last and
+load_framing with beat 432 and drops the remaining beats. It holds
+``s_axis_tready`` low only while it waits at a codeword start for an idle
+engine, or while the core is in reset.
+
+Collector
+---------
+
+The east strip holds the collector. It serves the engines that have a
+finished result round robin, repacks four 96-bit engine beats into three
+128-bit output beats, computes the CRC-32 over output beats 0 to 127 and
+compares it with bits 31:0 of beat 128, which hold the stored CRC. Then it
+sends the status beat. The m_axis outputs are registered with a skid buffer,
+so ``m_axis_tready`` drives flops only.
+
+Registers, counters and configuration
+-------------------------------------
+
+``engine_counters`` in the core domain keeps four 32-bit counters for every
+engine (codewords, failures, CRC errors and the sum of iterations). They
+update when the status beat is accepted on m_axis and wrap at 2^32. It also
+holds the configuration, which exists only in the core domain, and the held
+snapshot register, which has no reset. ``apb_regs`` is the APB slave in the
+``apb_clk`` domain. Every access crosses to the core through
+``cdc_handshake``, a four-phase level handshake whose data the sender holds.
+A write completes after the core holds the value, and a read returns the
+value of the core through the snapshot. Only ``cdc_handshake``,
+``sync_cell`` and ``reset_sync`` connect the two domains.
+
+The configuration goes to the cfg pins of every engine, which takes it with
+the first beat of its codeword and keeps it until its status beat. A change
+therefore never acts in the middle of a codeword, and the model decodes each
+codeword at the values it was loaded with.
+
+Why P is 12
+===========
+
+The requirements plan P at 8 lanes and accept 4 to 12. Eight engines give
+each engine 8 x 432 = 3,456 cycles per codeword, and the input stream has no
+buffer, so every cycle in which ``s_axis_tready`` is low is lost. An engine
+is busy 656 + 3,456 N / P cycles for a codeword of N iterations (432 for
+the load, 192 for the unload and 32 for the hand-over). At P = 8
+that is 3,248 cycles at N = 6, which fits only while no codeword takes more.
+Any spread around a mean of six leaves all eight engines busy at some
+codeword starts. At P = 12 an iteration takes 288 cycles, an engine is busy
+2,384 cycles at N = 6, and the input never stalls while no codeword takes
+more than 9 iterations.
+
+A queue model of the dispatcher gives these cycles per accepted codeword:
+
+===========================  =====  ======
+Iterations per codeword      P = 8  P = 12
+===========================  =====  ======
+5 or 7 at random (mean 6)    451    432.0
+Uniform from 4 to 8          461    432.0
+Spread around a mean of 5.5  444    432.0
+===========================  =====  ======
+
+P = 12 also divides 96, so a column block is exactly 8 words. The workload
+run of the cluster testbench measures the cycles per accepted codeword on the
+RTL at a mean of 5.5 to 6 iterations with a natural spread and at least one
+codeword stopped at 20.
+
+Floorplan
+=========
+
+Engine outline
+--------------
+
+The engine outline is about 180 um wide and 255 um tall (see `Sizes and
+margins`_). The three macros of set 0 stand in a column on the west edge,
+mirrored so that their pins face east, and the three of set 1 in a column on
+the east edge with their pins facing west. Lanes 0 to 3 are at the bottom, 4
+to 7 in the middle and 8 to 11 at the top. All logic sits between the two
+columns, each lane group at the height of its macros and ``syndrome_file`` in
+the center. The record buses thus run straight from the macro pins to their
+lanes and no logic wire crosses a macro. A column of three macros is 252 um
+tall, which leaves 3 um of the 255 um for the gaps between them.
+
+========================================================================  ====================
+Pins                                                                      Edge
+========================================================================  ====================
+``load_*`` (valid, last, 240 data bits, tag, framing, ready)              West
+``result_*`` (valid, last, 96 data bits, ready), ``status_*``, ``cfg_*``  East
+``core_clk``, ``core_rst_n``, ``scan_*``                                  North, near the center
+========================================================================  ====================
+
+The engine routes M1 to M6. The middle third of its height (85 um) is a band
+with no engine M6 shape at all, where M5 stripes carry the grid, so the top
+keeps a third of the M6 tracks across every engine for its buses. Pins and
+their wires cross the macro columns on M6 above and below the band, because
+M5 is vertical and the macros block M1 to M4. The grid uses M1 and M2 rails
+with M5 and M6 stripes, and the M6 stripes are the supply pins of the engine.
+The macro clock pins hang on the register clock tree, not on a tree of their
+own.
+
+Top outline
+-----------
+
+The top is a rectangle. The west strip holds the input registers and the
+dispatcher. The east strip holds the collector, the CRC, the counters and, at
+its south end over its pins, the APB block. Between the strips stand two rows
+of four engines. The lower row (``u_engine_0`` to ``u_engine_3``, west to
+east) is placed R0 and the upper row (``u_engine_4`` to ``u_engine_7``) MX,
+so that the north edge of every engine, with its clock pin, faces the
+horizontal center channel. The three vertical channels of each row and the
+center channel are plain, at most 12 um wide, and hold only repeaters and
+clock buffers. With 12 um channels the engine array is
+4 x 180 + 3 x 12 = 756 um wide and 2 x 255 + 12 = 522 um tall.
+
+==========================================  =====
+Ports                                       Edge
+==========================================  =====
+``s_axis_*``, ``core_clk``, ``core_rst_n``  West
+``m_axis_*``                                East
+``apb_*``, ``apb_clk``, ``apb_rst_n``       South
+==========================================  =====
+
+Each row has one broadcast load bus of about 260 wires, which runs east over
+the engines in the reserved M6 band with repeaters in the channels. Each
+engine has its own result and status bus east to the collector. The busiest
+band, over the third engine of a row, carries about 480 of its 1,330 tracks.
+Every bus takes one cycle from a strip register to an engine pin register,
+over at most about 600 um. The top routes signals up to M7.
+
+The ``core_clk`` trunk enters the west edge at the center channel and runs
+east along it to the eight engine clock pins and to both strips. The strip
+flops are balanced to the insertion delay of the engines, which their timing
+views give. ``apb_clk`` drives only the APB side at the south end of the east
+strip.
+
+The top grid adds M7 straps that land on the M6 stripes of the engines, and
+M8 and M9 carry power. The grid is fed at pad-sized regions on the bump pitch
+of the controller rather than at every strap. The static IR drop limit of 3%
+per rail is shared as 1% inside the engine and 2% in the top, since the drops
+of the two levels add. Each macro is assumed to draw 1.5 mW, which makes
+9 mW per engine.
+
+Sizes and margins
+=================
+
+Area and cells
+--------------
+
+Each engine holds six macros of 33.25 x 84.0 um, 2,793.0 um2 each and
+16,758 um2 in all. With about 11,000 um2 of cells after the clock tree and
+repair, an engine needs (16,758 + 11,000) / 0.62 = 44,770 um2 at the 62%
+utilization, which the outline of 180 x 255 um (45,900 um2) provides.
+
+The planned size is 47,000 cells per engine at P = 12 and 25,000 cells for
+the logic of the top itself, 401,000 in the cluster. The requirements
+estimate 35,000 per engine at P = 8. These counts are estimates, and the
+planned size is corrected from the cell count of the first synthesis. The
+outlines are fixed at RTL freeze from that count and the utilization.
+
+Period budget
+-------------
+
+The SRAM read cycle is the tightest fixed part of the engine. The access time
+comes from a typical-only Liberty view, so the figures are estimates.
+
+=====  ===========================================================
+ps     Item
+=====  ===========================================================
+709    Core clock period
+21     Setup uncertainty
+688    Time per cycle after uncertainty
+218    SRAM clock to rd_out
+240    The same with the 10% SRAM derate
+448    Left for the set select, the wire to the record register and
+       its setup
+=====  ===========================================================
+
+Cells are derated 5% early and late. Hold uncertainty is 8 ps.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the port registers, and
+every port is registered next to its pin.
+
+==========================================  ==============  ===================
+Ports                                       External delay  Left inside the top
+==========================================  ==============  ===================
+``s_axis_*`` inputs and ``s_axis_tready``   355 ps          333 ps
+``m_axis_*`` outputs and ``m_axis_tready``  284 ps          404 ps
+``apb_*``                                   4.5 ns          5.2 ns
+==========================================  ==============  ===================
+
+``s_axis_tready`` goes back to the read buffer across the die, so it takes
+the budget of its stream. The APB figure leaves 300 ps of uncertainty from
+the 10 ns period.
+
+Engine port budgets
+-------------------
+
+Every engine input is registered at its first flop and every output comes
+from a flop. Each bus between a strip register and an engine pin register
+has one core cycle (688 ps after uncertainty), shared between the top and
+the engine.
+
+The figures below are entered from the engine constraints.
+
+============================================  ===========  ============
+Engine pins                                   Input delay  Output delay
+============================================  ===========  ============
+``load_*`` (inputs), ``load_ready``           pending      pending
+``cfg_*``                                     pending
+``result_*``, ``status_*``, ``result_ready``  pending      pending
+============================================  ===========  ============
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+============  ===================  ==============  ====================
+Clock         Functional mode      Shift mode      Notes
+============  ===================  ==============  ====================
+``core_clk``  0.709 ns (1.41 GHz)  5 ns (200 MHz)  Both levels. Uncertainty 21 ps setup and 8 ps hold
+``apb_clk``   10 ns (100 MHz)      5 ns (200 MHz)  Top only, asynchronous to ``core_clk``. Uncertainty 300 ps setup and 8 ps hold
+============  ===================  ==============  ====================
+
+The core clock is timed at SS, 0.63 V and 100 C. ``clock_gate`` wraps
+ICGx1_ASAP7_75t_L (pins ENA, SE, CLK, GCLK) with SE on ``scan_en``, so every
+gated flop shifts in scan mode. Each engine has one gate, for the syndrome
+file, and the top has one, for the counters.
+
+Resets
+------
+
+Both resets are active low and asynchronous at their pins. ``reset_sync``
+brings each into its own domain through two stages, and every flop behind it
+uses a synchronous reset. No flop has an asynchronous reset. Control state is
+reset. Data registers that the next load rewrites need no reset, and the held
+snapshot register has none by design.
+
+==============  =========================
+Reset           Minimum length at the pin
+==============  =========================
+``core_rst_n``  72 ``core_clk`` cycles and 50 ns (five ``apb_clk`` cycles)
+``apb_rst_n``   4 ``apb_clk`` cycles
+==============  =========================
+
+Both edges of a reset pass the same synchronizer stages, so the logic sees
+the reset for as many cycles as the pin, give or take one. The engines get
+the core reset one register later at their pins, which shifts the window but
+does not shorten it, and every control register clears in a single cycle of
+reset.
+
+The length of the core reset is set by the APB handshake. Once the APB side
+has sampled the acknowledge of a read, it needs up to five ``apb_clk`` cycles
+to capture the held snapshot and withdraw its request. A core that left reset
+earlier would see the request still raised and load the snapshot again while
+the APB side samples it. The core reset must therefore last 50 ns. 72 cycles
+at the pin give at least 71 cycles at the logic, which is 50.3 ns at 0.709 ns.
+In shift mode 72 cycles last 360 ns.
+
+The APB reset withdraws the request of the handshake. Four cycles at the pin
+keep the APB logic in reset until the withdrawn request has reached the core
+and the core has dropped its acknowledge. The APB side thus leaves reset with
+both ends of the handshake idle, and a core-side handshake in progress
+finishes on its own. What each reset does at the ports is given in the
+HOSUR-LDPC interface, section Resets.
+
+Scan
+====
+
+Every flop is a scan flop, and shift runs at 200 MHz. Chains keep to one
+clock domain and never end on the first stage of a synchronizer. Each engine
+has four chains, and chain c of engine e reaches the top as ``scan_in[4e+c]``
+and ``scan_out[4e+c]``. Chain 32 is the core clock chain of the top and chain
+33 its APB clock chain. The chains are stitched in synthesis, so every
+``scan_out`` is tied to 0 in the RTL.
