@@ -131,6 +131,25 @@ def record_layout():
 
 
 @test
+def wrong_flip_is_undone():
+    # A flip clears the vote table, so the checks can take a wrong decision back.
+    code = Code()
+    rng = random.Random(11)
+    codeword = encode(code, bytes_to_symbols(make_payload(rng.randbytes(2048), rng)))
+    fields = transmit(rng, codeword, 0.03)
+    result = decode(code, fields, 3, 20, trace=True)
+    wrong, undone = set(), []
+    for word in result.trace:
+        for variable, old, new in word.flips:
+            if old == codeword[variable] and new != codeword[variable]:
+                wrong.add(variable)
+            elif variable in wrong and new == codeword[variable]:
+                undone.append(variable)
+    assert undone, "no wrong flip was taken back"
+    assert result.syndrome_zero and result.symbols == codeword
+
+
+@test
 def decoding_recovers_noisy_codeword():
     code = Code()
     rng = random.Random(11)
