@@ -133,8 +133,9 @@ def record_layout():
 @test
 def wrong_flip_is_undone():
     # A flip clears the vote table, so the checks can take a wrong decision back.
+    # With the table kept over a flip, this codeword stays wrong after 20 iterations.
     code = Code()
-    rng = random.Random(11)
+    rng = random.Random(16)
     codeword = encode(code, bytes_to_symbols(make_payload(rng.randbytes(2048), rng)))
     fields = transmit(rng, codeword, 0.03)
     result = decode(code, fields, 3, 20, trace=True)
