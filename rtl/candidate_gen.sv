@@ -9,7 +9,9 @@ module candidate_gen
   output logic [62:0]          record_out,
   output logic [2:0][5:0]      offer,
   output logic [2:0]           score_valid,
-  output logic [2:0]           score_high
+  output logic [2:0]           score_high,
+  output logic [2:0][2:0]      entry_same,
+  output logic [2:0]           offer_same
 );
 
   logic [62:0]     record_q;
@@ -18,6 +20,7 @@ module candidate_gen
   logic [5:0]  distance_0;
   logic [5:0]  distance_1;
   logic [5:0]  distance_2;
+  logic [2:0][5:0] entry_distance;
 
   // Multiply the samples by the inverse coefficients as they are taken
   always_ff @(posedge clk) begin
@@ -33,6 +36,11 @@ module candidate_gen
   assign distance_1 = hard ^ record_q[21:16];
   assign distance_2 = hard ^ record_q[31:26];
 
+  // Precompute the distance from the hard decision to each vote table symbol
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    assign entry_distance[i] = hard ^ record_q[36 + 9*i +: 6];
+  end
+
   // Offer and score per check, a zero syndrome offers the hard decision itself
   always_ff @(posedge clk) begin
     record_out <= record_q;
@@ -47,6 +55,18 @@ module candidate_gen
       score_valid[k] <= (|correction_q[k]) & (hit_0 | hit_1 | hit_2);
       score_high[k]  <= hit_0 ? record_q[15] : (hit_1 ? record_q[25] : record_q[35]);
     end
+  end
+
+  // Match the offers with the table symbols and with each other for the folds
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        entry_same[k][i] <= correction_q[k] == entry_distance[i];
+      end
+    end
+    offer_same[0] <= correction_q[0] == correction_q[1];
+    offer_same[1] <= correction_q[0] == correction_q[2];
+    offer_same[2] <= correction_q[1] == correction_q[2];
   end
 
 endmodule

@@ -54,7 +54,8 @@ module engine_ctrl
 );
 
   localparam logic [8:0] LAST_WORD = 9'd287;
-  localparam int SETTLE_CYCLES = 2;
+  // The last load word reaches the zero flag four cycles after the load ends
+  localparam int SETTLE_CYCLES = 4;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -67,22 +68,22 @@ module engine_ctrl
 
   engine_state_t            state;
   engine_state_t            state_next;
-  logic [1:0]               settle_count;
+  logic [2:0]               settle_count;
   logic [4:0]               max_iter;
   logic                     zero_found;
   logic [2:0]               tail;
 
   // Word pipeline, index = cycle of the word
   logic [1:0]               active_q;
-  logic [11:0]              real_q;
+  logic [12:0]              real_q;
   logic [8:0][8:0]          word_q;
-  logic [11:0][4:0]         iteration_q;
-  logic [8:0][2:0]          select_q;
-  logic [8:1][3:0][3:0]     landing_q;
-  logic [3:0][3:0]          shift_q;
+  logic [12:0][4:0]         iteration_q;
+  logic [8:1][2:0]          select_q;
+  logic [8:2][3:0][3:0]     landing_q;
   logic [3:0][3:0]          step_q;
-  logic [7:0][2:0][5:0]     coefficient_q;
-  logic [1:0][2:0][5:0]     inverse_q;
+  logic [7:1][2:0][5:0]     coefficient_q;
+  logic [2:0][5:0]          inverse_q;
+  logic [3:0][3:0]          decode_shift;
 
   logic                     settled;
   logic                     decode_start;
@@ -100,13 +101,14 @@ module engine_ctrl
   logic [2:0][5:0]          lookup_inverse;
   logic [3:0][3:0]          lookup_step;
 
-  // Decide the stop
-  assign settled      = state == SETTLE && settle_count == 2'(SETTLE_CYCLES);
+  // Decide the stop. The zero flag trails the ring by two cycles, so a word's update shows in it when
+  // the word reaches index 12. The words behind that word sample an all-zero syndrome and change nothing.
+  assign settled      = state == SETTLE && settle_count == 3'(SETTLE_CYCLES);
   assign decode_start = settled && !zero;
   assign last_issued  = real_q[0] && word_q[0] == LAST_WORD && iteration_q[0] >= max_iter;
-  assign zero_hit     = (state == DECODE || state == DRAIN) && !zero_found && real_q[11] && zero;
+  assign zero_hit     = (state == DECODE || state == DRAIN) && !zero_found && real_q[12] && zero;
   assign stop_now     = zero_hit || last_issued;
-  assign drain_done   = zero_found ? !(|real_q[7:0]) : !(|real_q[10:0]);
+  assign drain_done   = zero_found ? !(|real_q[7:0]) : !(|real_q[11:0]);
 
   // Issue the next word, seven more words after the last real one turn the rings until its update lands
   assign issue_real   = decode_start || (state == DECODE && !stop_now);
@@ -172,7 +174,7 @@ module engine_ctrl
       load_ready   <= 1'b0;
     end else begin
       state        <= state_next;
-      settle_count <= (state == SETTLE) ? settle_count + 2'd1 : 2'd0;
+      settle_count <= (state == SETTLE) ? settle_count + 3'd1 : 3'd0;
       unload_start <= state_next == UNLOAD && state != UNLOAD;
       load_ready   <= state_next == IDLE;
       if (state == LOAD) begin
@@ -217,7 +219,7 @@ module engine_ctrl
         status_iterations    <= '0;
         status_syndrome_zero <= 1'b1;
       end else if (zero_hit) begin
-        status_iterations    <= iteration_q[11];
+        status_iterations    <= iteration_q[12];
         status_syndrome_zero <= 1'b1;
       end else if (state == DRAIN && drain_done && !zero_found) begin
         status_iterations    <= max_iter;
@@ -226,8 +228,8 @@ module engine_ctrl
     end
   end
 
-  // Look up the block of the next word, or of the word being loaded
-  assign lookup_block = issue_active ? issue_word[8:3] : load_block;
+  // Look up the block of the word being loaded, else of word_q[0], whose row is then ready at index 1
+  assign lookup_block = (state == LOAD) ? load_block : word_q[0][8:3];
 
   code_table u_code_table (
     .block       (lookup_block),
@@ -244,38 +246,43 @@ module engine_ctrl
       real_q   <= '0;
     end else begin
       active_q <= {active_q[0], issue_active};
-      real_q   <= {real_q[10:0], issue_real};
+      real_q   <= {real_q[11:0], issue_real};
     end
   end
 
   // Advance the word data, no reset needed
   always_ff @(posedge clk) begin
     word_q        <= {word_q[7:0], issue_word};
-    iteration_q   <= {iteration_q[10:0], issue_iteration};
-    select_q      <= {select_q[7:0], {lookup_row[2][0], lookup_row[1][1], lookup_row[0][0]}};
+    iteration_q   <= {iteration_q[11:0], issue_iteration};
+    select_q      <= {select_q[7:1], {lookup_row[2][0], lookup_row[1][1], lookup_row[0][0]}};
     step_q        <= lookup_step;
-    coefficient_q <= {coefficient_q[6:0], lookup_coefficient};
-    inverse_q     <= {inverse_q[0], lookup_inverse};
-    landing_q[8:2] <= landing_q[7:1];
+    coefficient_q <= {coefficient_q[6:1], lookup_coefficient};
+    inverse_q     <= lookup_inverse;
+    landing_q[8:3] <= landing_q[7:2];
     for (int r = 0; r < 4; r++) begin
-      shift_q[r]      <= (word_q[0][2:0] == 3'd7) ? step_q[r] : 4'd0;
-      landing_q[1][r] <= (word_q[0][2:0] != 3'd0) ? step_q[r] : 4'd0;
+      landing_q[2][r] <= (word_q[1][2:0] != 3'd0) ? step_q[r] : 4'd0;
     end
     for (int k = 0; k < 3; k++) begin
-      inverse_matrix[k]     <= multiplier_matrix(inverse_q[1][k]);
+      inverse_matrix[k]     <= multiplier_matrix(inverse_q[k]);
       coefficient_matrix[k] <= multiplier_matrix(coefficient_q[7][k]);
     end
   end
 
-  // Stage 0 table row for the load
-  assign table_coefficient = coefficient_q[0];
-  assign table_row_select  = select_q[0];
+  // Table row for the load, one cycle after its lookup
+  assign table_coefficient = coefficient_q[1];
+  assign table_row_select  = select_q[1];
   assign table_step        = step_q;
 
   // Ring steps, from the load or from the word entering its sample cycle
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      decode_shift[r] = (word_q[1][2:0] == 3'd7) ? step_q[r] : 4'd0;
+    end
+  end
+
   assign ring_clear    = first_beat;
   assign ring_step     = active_q[1] || load_word_done;
-  assign ring_shift    = active_q[1] ? shift_q : load_word_shift;
+  assign ring_shift    = active_q[1] ? decode_shift : load_word_shift;
   assign sample_select = select_q[2];
   assign sample_real   = real_q[2];
 
@@ -328,6 +335,6 @@ module engine_ctrl
       real_q[2] && real_q[stage] |-> !shares_check(word_q[2], select_q[2], word_q[stage], select_q[stage], landing_q[stage]));
   end
 
-  zero_stop_in_flight: cover property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) zero_hit && |real_q[10:0]);
+  zero_stop_in_flight: cover property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) zero_hit && |real_q[11:0]);
 
 endmodule

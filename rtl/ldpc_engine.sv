@@ -85,6 +85,8 @@ module ldpc_engine #(
   logic [LANES-1:0][2:0][5:0]         offer;
   logic [LANES-1:0][2:0]              score_valid;
   logic [LANES-1:0][2:0]              score_high;
+  logic [LANES-1:0][2:0][2:0]         entry_same;
+  logic [LANES-1:0][2:0]              offer_same;
   logic [LANES-1:0][5:0]              flip_delta;
   logic [LANES-1:0][62:0]             write_record;
 
@@ -224,7 +226,9 @@ module ldpc_engine #(
       .record_out     (offered_record[l]),
       .offer          (offer[l]),
       .score_valid    (score_valid[l]),
-      .score_high     (score_high[l])
+      .score_high     (score_high[l]),
+      .entry_same     (entry_same[l]),
+      .offer_same     (offer_same[l])
     );
 
     merge_sorter u_merge (
@@ -234,6 +238,8 @@ module ldpc_engine #(
       .offer       (offer[l]),
       .score_valid (score_valid[l]),
       .score_high  (score_high[l]),
+      .entry_same  (entry_same[l]),
+      .offer_same  (offer_same[l]),
       .flip_delta  (flip_delta[l]),
       .record_out  (write_record[l])
     );

@@ -57,6 +57,8 @@ module load_unit
   logic               final_beat;
   logic [7:0][29:0]   symbol;
   logic [LANES-1:0][5:0] word_first;
+  logic [LANES-1:0][5:0] word_first_q;
+  logic               block_end_q;
   logic [2:0][LANES-1:0][5:0] check_update;
 
   // Register the pins
@@ -177,15 +179,31 @@ module load_unit
     end
   end
 
-  // Add each complete word to the syndrome
-  assign word_done = beat && phase != 2'd0;
+  // Register each complete word, and zero otherwise so that it adds nothing. The syndrome
+  // contribution follows a cycle later, when the table lookup holds the same block.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_done   <= 1'b0;
+      block_end_q <= 1'b0;
+    end else begin
+      word_done   <= beat && phase != 2'd0;
+      block_end_q <= beat && pair[1:0] == 2'd3 && phase == 2'd2;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      word_first_q[l] <= (beat && phase != 2'd0) ? word_first[l] : 6'd0;
+    end
+  end
+
+  // Add the word to the syndrome
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [5:0][5:0] matrix;
       matrix = multiplier_matrix(coefficient[k]);
       for (int l = 0; l < LANES; l++) begin
-        check_update[k][l] = word_done ? apply_matrix(matrix, word_first[l]) : 6'd0;
+        check_update[k][l] = apply_matrix(matrix, word_first_q[l]);
       end
     end
   end
@@ -202,7 +220,7 @@ module load_unit
   // Step the rings by the block step after the last word of a block
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      word_shift[r] = (pair[1:0] == 2'd3 && phase == 2'd2) ? step[r] : 4'd0;
+      word_shift[r] = block_end_q ? step[r] : 4'd0;
     end
   end
 

@@ -38,6 +38,7 @@ module record_mem #(
   logic                           select_q;
   logic [1:0][MACROS-1:0][255:0]  read_data;
   logic                           loading;
+  logic [1:0]                     unload_q;
 
   assign loading = |load_enable;
 
@@ -130,11 +131,21 @@ module record_mem #(
     end
   end
 
-  // Keep the hard decisions of both sets for the unload
+  // Keep the hard decisions of both sets for the unload, only from unload reads
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int l = 0; l < LANES; l++) begin
-        unload_symbol[s][l] <= read_data[s][l/4][64*(l%4) +: 6];
+    if (!rst_n) begin
+      unload_q <= '0;
+    end else begin
+      unload_q <= {unload_q[0], unload_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unload_q[1]) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          unload_symbol[s][l] <= read_data[s][l/4][64*(l%4) +: 6];
+        end
       end
     end
   end

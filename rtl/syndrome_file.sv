@@ -20,10 +20,12 @@ module syndrome_file #(
   localparam int CHECKS = 96;
   localparam int WINDOW = 2 * LANES;
   localparam int GROUPS = CHECKS / 8;
+  localparam int QUARTERS = 4;
+  localparam int QUARTER = CHECKS / QUARTERS;
 
-  logic                                 clear_q;
+  logic [3:0][QUARTERS-1:0]             clear_q;
   logic                                 step_q;
-  logic [3:0][3:0]                      shift_q;
+  logic [3:0][QUARTERS-1:0][3:0]        shift_q;
   logic [3:0][WINDOW-1:0][5:0]          update_q;
   logic [3:0][CHECKS-1:0][5:0]          ring;
   logic [3:0][CHECKS-1:0][5:0]          ring_next;
@@ -31,20 +33,27 @@ module syndrome_file #(
   logic [3:0][GROUPS-1:0]               zero_part;
   logic                                 ring_clk;
 
-  // Register the step controls
+  // Register the step controls, with a copy of clear and shift for every quarter of every ring
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_q <= 1'b0;
+      clear_q <= '0;
       step_q  <= 1'b0;
     end else begin
-      clear_q <= clear_next;
+      clear_q <= {(4 * QUARTERS){clear_next}};
       step_q  <= step_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      for (int q = 0; q < QUARTERS; q++) begin
+        shift_q[r][q] <= shift_next[r];
+      end
     end
   end
 
   // Register the update window, load words add at positions 0 to LANES-1
   always_ff @(posedge clk) begin
-    shift_q <= shift_next;
     for (int r = 0; r < 4; r++) begin
       for (int p = 0; p < WINDOW; p++) begin
         if (p < LANES) begin
@@ -59,7 +68,7 @@ module syndrome_file #(
   // Gate the ring clock to step and clear cycles
   clock_gate u_ring_gate (
     .clk       (clk),
-    .enable    (step_q | clear_q),
+    .enable    (step_q | clear_q[0][0]),
     .scan_en   (scan_en),
     .gated_clk (ring_clk)
   );
@@ -84,18 +93,20 @@ module syndrome_file #(
         rotated[p] = summed[(p + LANES) % CHECKS];
       end
       for (int p = 0; p < CHECKS; p++) begin
-        by_one[p] = shift_q[r][0] ? rotated[(p + 1) % CHECKS] : rotated[p];
+        by_one[p] = shift_q[r][p / QUARTER][0] ? rotated[(p + 1) % CHECKS] : rotated[p];
       end
       for (int p = 0; p < CHECKS; p++) begin
-        by_two[p] = shift_q[r][1] ? by_one[(p + 2) % CHECKS] : by_one[p];
+        by_two[p] = shift_q[r][p / QUARTER][1] ? by_one[(p + 2) % CHECKS] : by_one[p];
       end
       for (int p = 0; p < CHECKS; p++) begin
-        by_four[p] = shift_q[r][2] ? by_two[(p + 4) % CHECKS] : by_two[p];
+        by_four[p] = shift_q[r][p / QUARTER][2] ? by_two[(p + 4) % CHECKS] : by_two[p];
       end
       for (int p = 0; p < CHECKS; p++) begin
-        by_eight[p] = shift_q[r][3] ? by_four[(p + 8) % CHECKS] : by_four[p];
+        by_eight[p] = shift_q[r][p / QUARTER][3] ? by_four[(p + 8) % CHECKS] : by_four[p];
       end
-      ring_next[r] = clear_q ? '0 : by_eight;
+      for (int p = 0; p < CHECKS; p++) begin
+        ring_next[r][p] = clear_q[r][p / QUARTER] ? 6'd0 : by_eight[p];
+      end
     end
   end
 
@@ -121,16 +132,15 @@ module syndrome_file #(
     end
   end
 
-  // Reduce the zero flag in two cycles
+  // Reduce the zero flag over two register stages
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       for (int group = 0; group < GROUPS; group++) begin
         zero_part[r][group] <= ~|ring[r][8*group +: 8];
       end
     end
+    zero <= &zero_part;
   end
-
-  assign zero = &zero_part;
 
   // Check the write-through case of the forwarding, the pin reset covers the first edge
   function automatic logic forward_hit(input logic [3:0][WINDOW-1:0][5:0] window, input logic [2:0] select);
