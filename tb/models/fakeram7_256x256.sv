@@ -1,0 +1,23 @@
+// Simulation model of the 256x256 SRAM macro
+module fakeram7_256x256 (
+  output reg [255:0] rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [255:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [255:0] memory [0:255];
+
+  // Read the old word, then replace it on a write
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
