@@ -1,0 +1,167 @@
+# HOSUR-LDPC build
+
+THREADS ?= 4
+BUILD_DIR ?= build
+ENGINE_LEVEL := ldpc_engine
+TOP_LEVEL := hosur_ldpc
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-engine synth-top place-engine place-top abstract-engine \
+        early early-engine early-top bench bench-engine bench-top check check-cells \
+        equiv equiv-engine equiv-top \
+        ci signoff signoff-engine signoff-top FORCE
+
+all: synth
+
+# Source lists from the design descriptions, or every RTL file before those exist
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ENGINE_DESIGN := $(wildcard designs/$(ENGINE_LEVEL).json)
+TOP_DESIGN := $(wildcard design.json)
+ENGINE_RTL := $(if $(ENGINE_DESIGN),$(call json_files,$(ENGINE_DESIGN)),$(sort $(wildcard rtl/*.sv)))
+TOP_RTL := $(if $(TOP_DESIGN),$(call json_files,$(TOP_DESIGN)),$(sort $(wildcard rtl/*.sv)))
+
+# Write the sha256 of a stage's inputs, and touch the stamp only when they change
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Synthesize one level, and replace its netlist only when the new one differs, so that
+# the layout stages behind it rerun only on a change of content
+define run_synth
+	@$(call require_tool,$(SYNTH))
+	@mkdir -p $(BUILD_DIR)/$(1)/synth
+	@printf '%s\n' $(2) > $(BUILD_DIR)/$(1)/synth/files.txt
+	@echo "synth: $(1) from $(words $(2)) files"
+	@$(SYNTH_RUN) level=$(1) files=$(BUILD_DIR)/$(1)/synth/files.txt sdc=constraints/$(1).sdc \
+	  out=$(BUILD_DIR)/$(1)/synth netlist=$(BUILD_DIR)/$(1)/synth/$(1).v.new threads=$(THREADS) $(3) \
+	  > $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 || { tail -n 40 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042" $(BUILD_DIR)/$(1)/synth/synth.log || true
+	@cat $(BUILD_DIR)/$(1)/synth/$(1).summary
+	@if cmp -s $(BUILD_DIR)/$(1)/synth/$(1).v.new $(BUILD_DIR)/$(1)/synth/$(1).v; \
+	  then rm -f $(BUILD_DIR)/$(1)/synth/$(1).v.new; echo "synth: $(1).v unchanged"; \
+	  else mv -f $(BUILD_DIR)/$(1)/synth/$(1).v.new $(BUILD_DIR)/$(1)/synth/$(1).v; fi
+	@touch $@
+endef
+
+# Synthesis of the engine
+ENGINE_NETLIST := $(BUILD_DIR)/$(ENGINE_LEVEL)/synth/$(ENGINE_LEVEL).v
+ENGINE_STAMPS := $(BUILD_DIR)/$(ENGINE_LEVEL)/stamps
+
+$(ENGINE_STAMPS)/synth.sha256: FORCE
+	$(call write_stamp,$(ENGINE_DESIGN) $(ENGINE_RTL) constraints/$(ENGINE_LEVEL).sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+
+$(ENGINE_STAMPS)/synth.done: $(ENGINE_STAMPS)/synth.sha256
+	$(call run_synth,$(ENGINE_LEVEL),$(ENGINE_RTL))
+
+$(ENGINE_NETLIST): $(ENGINE_STAMPS)/synth.done
+	@test -f $@ || { echo "error: $@ is missing; remove $< to synthesize again"; exit 1; }
+
+synth-engine: $(ENGINE_NETLIST)
+
+# Synthesis of the top, with the engine as a box, timed by its view once that exists
+TOP_NETLIST := $(BUILD_DIR)/$(TOP_LEVEL)/synth/$(TOP_LEVEL).v
+TOP_STAMPS := $(BUILD_DIR)/$(TOP_LEVEL)/stamps
+ENGINE_VIEW := $(wildcard $(BUILD_DIR)/$(ENGINE_LEVEL)/abstract/$(ENGINE_LEVEL)_slow.lib)
+
+$(TOP_STAMPS)/synth.sha256: FORCE
+	$(call write_stamp,$(TOP_DESIGN) $(TOP_RTL) $(ENGINE_VIEW) constraints/$(TOP_LEVEL).sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha256
+	$(call run_synth,$(TOP_LEVEL),$(TOP_RTL),blackbox=$(ENGINE_LEVEL) $(if $(ENGINE_VIEW),macro_lib=$(ENGINE_VIEW)))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.done
+	@test -f $@ || { echo "error: $@ is missing; remove $< to synthesize again"; exit 1; }
+
+synth-top: $(TOP_NETLIST)
+
+# Cell counts of both levels and of the whole cluster
+synth: synth-engine synth-top
+	@awk '$$1 == "level" { level = $$2 } $$1 == "cells" { cells[level] = $$2 } \
+	  $$1 == "boxes" { boxes = $$3 } \
+	  END { printf "cells: engine %d, top %d, cluster %d (%d engines)\n", \
+	    cells["$(ENGINE_LEVEL)"], cells["$(TOP_LEVEL)"], boxes * cells["$(ENGINE_LEVEL)"] + cells["$(TOP_LEVEL)"], boxes }' \
+	  $(BUILD_DIR)/$(ENGINE_LEVEL)/synth/$(ENGINE_LEVEL).summary $(BUILD_DIR)/$(TOP_LEVEL)/synth/$(TOP_LEVEL).summary
+
+# Placement and timing views, by the flow's own rules
+ENGINE_PLACED := $(BUILD_DIR)/$(ENGINE_LEVEL)/place/$(ENGINE_LEVEL).def
+TOP_PLACED := $(BUILD_DIR)/$(TOP_LEVEL)/place/$(TOP_LEVEL).def
+
+place-engine: engine-place
+
+place-top: top-place
+
+abstract-engine: engine-abstract
+
+# Constraints and taps before routing, on the placed design where it is newer than the netlist
+define run_early
+	@test -f signoff/$(1).toml || { echo "error: signoff/$(1).toml is missing"; exit 1; }
+	@database=$(3); test -f $$database -a $$database -nt $(2) || database=$(2); \
+	  echo "early: $(1) on $$database"; \
+	  signoff run signoff/$(1).toml -j $(THREADS) --early $$database
+endef
+
+early: early-engine early-top
+
+early-engine: $(ENGINE_NETLIST)
+	$(call run_early,$(ENGINE_LEVEL),$(ENGINE_NETLIST),$(ENGINE_PLACED))
+
+early-top: $(TOP_NETLIST)
+	$(call run_early,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_PLACED))
+
+# Equivalence of the latest netlist of each level with the RTL; the flow may name a later one
+ENGINE_LAST_NETLIST ?= $(ENGINE_NETLIST)
+TOP_LAST_NETLIST ?= $(TOP_NETLIST)
+
+equiv: equiv-engine equiv-top
+
+equiv-engine: $(ENGINE_LAST_NETLIST)
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_RUN) $(ENGINE_LEVEL) $(ENGINE_LAST_NETLIST) \
+	  $(BUILD_DIR)/$(ENGINE_LEVEL)/synth/files.txt $(BUILD_DIR)/$(ENGINE_LEVEL)/equiv
+
+equiv-top: $(TOP_LAST_NETLIST)
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_RUN) $(TOP_LEVEL) $(TOP_LAST_NETLIST) \
+	  $(BUILD_DIR)/$(TOP_LEVEL)/synth/files.txt $(BUILD_DIR)/$(TOP_LEVEL)/equiv $(ENGINE_LEVEL)
+
+# Testbench on the RTL, at each level
+bench: bench-engine bench-top
+
+bench-engine:
+	signoff run signoff/$(ENGINE_LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(ENGINE_LEVEL).bench
+
+bench-top:
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).bench
+
+# Own checks
+check: check-cells check-floorplan
+
+check-cells: $(ENGINE_NETLIST) $(TOP_NETLIST)
+	python3 scripts/check_cells.py $(ENGINE_NETLIST) $(TOP_NETLIST)
+
+# Every step of CI, reported one by one, and failed if any failed
+CI_STEPS ?= bench synth place-engine abstract-engine place-top early-engine early-top check equiv
+
+ci:
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; failed=1; fi; \
+	  echo "CI $$result $$step $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$failed
+
+# Whole sign-off runs, engine first
+signoff: signoff-engine signoff-top
+
+signoff-engine:
+	signoff run signoff/$(ENGINE_LEVEL).toml -j $(THREADS)
+
+signoff-top: signoff-engine
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS)
+
+FORCE:

@@ -1,0 +1,284 @@
+# Cluster setup
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/common/util.tcl
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/scan.tcl
+
+set design hosur_ldpc
+set build_root [env_or BUILD_DIR build]
+set build_dir [file join $build_root $design]
+set netlist [env_or NETLIST $build_dir/synth/$design.v]
+set sdc_file [env_or SDC_FILE constraints/$design.sdc]
+set_thread_count [env_or THREADS 4]
+
+# Engines come in as the placed engine's abstract and timing views
+set corners {slow SS fast FF}
+set engine ldpc_engine
+set engine_views [file join $build_root $engine abstract]
+set engine_lefs [list $engine_views/$engine.lef]
+set engine_libs [dict create slow $engine_views/${engine}_slow.lib fast $engine_views/${engine}_fast.lib]
+
+# The top routes signals to M7, and M8 and M9 carry power
+set min_layer M2
+set max_layer M7
+
+proc read_design_views {} {
+  foreach file [concat $::engine_lefs [dict values $::engine_libs]] {
+    if {![file exists $file]} {
+      error "flow: engine view $file is missing, write the engine abstract first"
+    }
+  }
+  read_views $::corners $::engine_lefs $::engine_libs
+}
+
+proc read_constraints {} {
+  if {![file exists $::sdc_file]} {
+    error "flow: constraints $::sdc_file are missing"
+  }
+  read_sdc $::sdc_file
+  read_parasitic_model
+  set_flow_dont_use
+  run_hook constraints
+}
+
+# Clock port that a register's clock pin traces back to, through buffers and gates
+proc clock_source {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm ""
+    foreach pin {CLK A} {
+      set candidate [$driver findITerm $pin]
+      if {$candidate ne "NULL" && $candidate ne ""} {
+        set iterm $candidate
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Distinct nets on the engines' pins that match the patterns
+proc engine_bus_nets {patterns} {
+  set nets {}
+  foreach inst [macro_insts $::engine] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [[$iterm getMTerm] getName]]} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict size $nets]
+}
+
+# Units that belong to each strip, by instance name
+set strip_units {
+  west {u_dispatcher.*}
+  east {u_collector.* u_engine_counters.* u_cdc_handshake.* u_apb_regs.* u_apb_reset_sync.*}
+}
+
+proc is_engine {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::engine}]
+}
+
+# Engine row (0 lower, 1 upper) whose bus pins a net reaches directly or through one
+# buffer or inverter. Single-bit controls are left out, since they meet in logic that
+# serves both rows.
+proc net_engine_rows {net {depth 0}} {
+  set rows {}
+  if {$net eq "NULL"} {
+    return $rows
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_engine $inst]} {
+      if {![string match {*\[*} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      lappend rows [expr {[$inst getOrient] eq "R0" ? 0 : 1}]
+    } elseif {$depth == 0 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other getSigType] eq "SIGNAL"} {
+          lappend rows {*}[net_engine_rows [$other getNet] 1]
+        }
+      }
+    }
+  }
+  return [lsort -unique $rows]
+}
+
+# Buffers and inverters between a register and the engines' pins
+proc buffer_neighbors {inst} {
+  set result {}
+  foreach pin {QN D} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $inst && [regexp {^(BUF|INV)} [[$other getMaster] getName]] &&
+          [llength [net_engine_rows [[$other findITerm Y] getNet] 1]] > 0} {
+        lappend result $other
+      }
+    }
+  }
+  return $result
+}
+
+# Fence the top's own cells into the strips for global placement. Registers of the strip
+# units go to their strip, and those that talk to one row of engines to that row's band
+# height, so that the buses leave the strips along the bands. Other cells follow the
+# registers they connect to.
+proc fence_strips {} {
+  set core [[block] getCoreArea]
+  set left 1e9
+  set right -1e9
+  set bands {}
+  foreach inst [macro_insts $::engine] {
+    set box [$inst getBBox]
+    set left [expr {min($left, [$box xMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set row [expr {[$inst getOrient] eq "R0" ? 0 : 1}]
+    dict set bands $row [list [expr {[$box yMin] + [$box dy] / 3}] [expr {[$box yMin] + 2 * [$box dy] / 3}]]
+  }
+  lassign [dict get $bands 0] lower_bottom lower_top
+  lassign [dict get $bands 1] upper_bottom upper_top
+  set spans [dict create west [list [$core xMin] $left] east [list $right [$core xMax]]]
+
+  # Regions must not overlap: the rest of a strip lies below, between and above the bands
+  set regions {}
+  foreach side {west east} {
+    lassign [dict get $spans $side] x1 x2
+    set rest [odb::dbRegion_create [block] ${side}_strip]
+    odb::dbBox_create $rest $x1 [$core yMin] $x2 $lower_bottom
+    odb::dbBox_create $rest $x1 $lower_top $x2 $upper_bottom
+    odb::dbBox_create $rest $x1 $upper_top $x2 [$core yMax]
+    dict set regions $side all $rest
+    foreach row {0 1} {
+      set region [odb::dbRegion_create [block] ${side}_band$row]
+      lassign [dict get $bands $row] y1 y2
+      odb::dbBox_create $region $x1 $y1 $x2 $y2
+      dict set regions $side $row $region
+    }
+  }
+
+  # Seed with the registers and their buffers to the engines
+  set home {}
+  foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach side {west east} {
+      foreach pattern [dict get $::strip_units $side] {
+        if {![string match $pattern [$inst getName]]} {
+          continue
+        }
+        set rows [lsort -unique [concat [net_engine_rows [[$inst findITerm QN] getNet]] \
+          [net_engine_rows [[$inst findITerm D] getNet]]]]
+        set key [expr {[llength $rows] == 1 ? $rows : "all"}]
+        dict set home $inst [list $side $key]
+        if {$key ne "all"} {
+          foreach neighbor [buffer_neighbors $inst] {
+            dict set home $neighbor [list $side $key]
+          }
+        }
+      }
+    }
+  }
+
+  # Give the logic the home of the registers it feeds, and where it feeds both strips
+  # or none, the home of those that feed it, a stage of logic at a time
+  set free {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] eq "CORE" && ![dict exists $home $inst]} {
+      lappend free $inst
+    }
+  }
+  foreach direction {loads drivers} {
+    for {set pass 0} {$pass < 32 && [llength $free] > 0} {incr pass} {
+      set left_over {}
+      set found {}
+      foreach inst $free {
+        set votes {}
+        set waiting 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+            continue
+          }
+          if {($direction eq "loads") != [$iterm isOutputSignal]} {
+            continue
+          }
+          foreach other [$net getITerms] {
+            set neighbor [$other getInst]
+            if {$neighbor eq $inst} {
+              continue
+            }
+            if {[dict exists $home $neighbor]} {
+              dict incr votes [dict get $home $neighbor]
+            } elseif {[[$neighbor getMaster] getType] eq "CORE"} {
+              set waiting 1
+            }
+          }
+        }
+        set sides [lsort -unique [lmap key [dict keys $votes] {lindex $key 0}]]
+        if {[dict size $votes] == 0 || ($direction eq "loads" && ([llength $sides] > 1 || ($waiting && $pass < 16)))} {
+          lappend left_over $inst
+        } else {
+          dict set found $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        }
+      }
+      set home [dict merge $home $found]
+      set free $left_over
+    }
+  }
+
+  set counts {}
+  dict for {inst place} $home {
+    lassign $place side key
+    [dict get $regions $side $key] addInst $inst
+    dict incr counts "$side $key"
+  }
+  dict for {place count} $counts {
+    puts "flow: fence [lindex $place 0] [lindex $place 1]: $count cells"
+  }
+  puts "flow: [llength $free] cells left free"
+}
+
+# Drop the fences once global placement has used them, so that repairs may put
+# repeaters in the channels
+proc release_fences {} {
+  foreach region [[block] getRegions] {
+    foreach inst [$region getRegionInsts] {
+      $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
+  }
+}
