@@ -13,6 +13,24 @@ sdc = ["constraints/hosur_ldpc.sdc"]
 name = "shift"
 sdc = ["constraints/hosur_ldpc.sdc"]
 
+# Scan ports take 30% of the core period in func
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.213]
+output_ns = [0.0, 0.213]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Every port keeps at least 30% of the 5 ns period in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
@@ -20,7 +38,7 @@ model = ["tb/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "ldpc_engine"
 lef = "build/ldpc_engine/abstract/ldpc_engine.lef"
-lib = { slow = "build/ldpc_engine/abstract/ldpc_engine_slow.lib", fast = "build/ldpc_engine/abstract/ldpc_engine_fast.lib" }
+lib = { slow = "build/ldpc_engine/abstract/ldpc_engine_slow.lib", typical = "build/ldpc_engine/abstract/ldpc_engine_typ.lib", fast = "build/ldpc_engine/abstract/ldpc_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -13,6 +13,14 @@ sdc = ["constraints/ldpc_engine.sdc"]
 name = "shift"
 sdc = ["constraints/ldpc_engine.sdc"]
 
+# Port budgets derived from the top floorplan's load and result buses
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
