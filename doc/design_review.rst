@@ -31,8 +31,11 @@ First review
        spread of 4 to 8 gives 461, and a mean of 5.5 still gives 444.
      - 12 lanes. An iteration takes 288 cycles, an engine is busy 2,384
        cycles at N = 6, and the same cases give 432.0.
-     - Model, queue model of the dispatcher (planned). Cluster bench, run
-       workload, cycles per codeword at most 432 (planned).
+     - Model, queue model of the dispatcher (run ``model queue``, table in
+       the HOSUR-LDPC specification, section Why P is 12) and its
+       self-test ``queue_reproduces_review``. Cluster bench, run
+       ``test=workload``, which gives cycles_per_codeword 432.0,
+       mean_iterations 5.800 and peak_iterations 20.
    * - R2
      - Medium
      - A flip could stay hidden from words read up to six cycles after it.
@@ -42,21 +45,26 @@ First review
      - Offset steps of 0 to 12 on every row, the wrap included, so words
        that share a check are at least 7 apart. Updates are applied as XOR
        and forwarded into a sample in the same cycle.
-     - Model self-test of the code table (planned). Engine bench, separation
-       assertion with its write-through cover (planned).
+     - Model self-tests ``table_passes_checks`` and
+       ``broken_tables_fail``. Engine assertion ``separation`` with its
+       cover ``write_through``, hit in both testbenches.
    * - R3
      - Medium
      - Word g zeroes the syndrome in its cycle 9 while word g + 1 flips on a
        sample taken before it, so the status reports a zero syndrome and the
        sector fails its CRC. The unload could also meet write-backs still
        landing in its set.
-     - Stop after the word whose update zeroes the syndrome, squash the
-       words behind it and start the unload after the last write-back. The
-       model applies the same rule.
-     - Engine bench, zero-stop cover with a flip in flight and the
-       assertion of unload reads against write-backs with its cover
-       (planned). Every bench run compares the results with the model
-       (planned).
+     - Stop after the word whose update zeroes the syndrome, write the
+       words behind it back unchanged without counting them, and start the
+       unload after the last write-back. The model applies the same rule.
+     - Engine cover ``zero_stop_in_flight`` of a zero stop with words in
+       flight, and assertion ``unload_after_writes`` with its cover, both
+       hit in both testbenches. An assertion that a codeword with a zero
+       syndrome gives a zero syndrome when it is recomputed from its
+       unloaded symbols could never fail, because only the data symbols
+       leave the engine and any data has a parity that zeroes the syndrome.
+       Every run of both testbenches compares every output with the model
+       instead.
    * - R4
      - Medium
      - The configuration was read live. A change of the threshold from 4 to
@@ -64,25 +72,29 @@ First review
        neither the model nor the interface could give the result. Lowering
        the iteration limit below the current iteration either never stopped
        or stopped at once.
-     - Each engine takes the configuration with the first beat of its
-       codeword and keeps it until its status beat. The iteration limit
-       accepts 1 to 20, other values are refused, and a write completes
-       once the core holds the value.
-     - Cluster bench, run config (planned). Writes to each field in every
-       core cycle phase with all engines busy, each codeword checked
-       against the model at the values it took.
+     - Each codeword takes the configuration in force when its first beat
+       is accepted, and its engine keeps it until its status beat. The
+       iteration limit accepts 1 to 20, other values are refused, and a
+       write completes once the dispatcher's copy holds the value.
+     - Cluster bench, run ``test=config,seed=4``. Writes swept across the
+       first beats of codewords, including codewords that wait while every
+       engine is busy, each codeword checked against the model at the
+       values it took.
    * - R5
      - Medium
      - After the threshold was written to 5, a core reset alone returned
        the core copy to its default while the APB copy still read 5. An APB
        reset alone gave the opposite case.
-     - The core holds the only copy, read back through the snapshot. A core
-       reset restores the defaults and the readback shows them, and an APB
-       reset leaves them.
-     - Cluster bench, run resets (planned). Every field programmed, each
-       domain reset alone at its minimum length and in each cycle of a
-       configuration handshake, a readback in the first APB cycle after
-       the reset, then decoding against the model.
+     - The configuration lives only in the core domain and is read back
+       through the snapshot. A core reset restores the defaults and the
+       readback shows them, and an APB reset leaves them.
+     - Cluster bench, runs ``test=core_reset,seed=5``,
+       ``test=apb_reset,seed=6``,
+       ``test=reset_both,seed=7,verilator+rand+reset+2`` and
+       ``test=reset_step,seed=8``. Each domain reset alone and both
+       together, in traffic and in the cycles of a configuration access,
+       a readback in the first APB cycle after the reset, then decoding
+       against the model.
    * - R6
      - Low
      - A core reset between the acknowledge of a counter read and the APB
@@ -91,18 +103,23 @@ First review
        crossing check does not judge data stability.
      - The held snapshot register has no reset and loads only on its
        capture enable.
-     - Cluster bench, run resets (planned). An assertion that the snapshot
-       is stable from acknowledge to capture, and a core reset stepped
-       through every core cycle of a counter read on RTL and netlist.
+     - The snapshot stability assertion in ``cdc_handshake``. Cluster
+       bench, run ``test=reset_step,seed=8``, with a core reset stepped
+       through every core cycle of reads of ID and the threshold, and
+       through a counter read at three offsets (before the request reaches
+       the core, in the middle of the read and after ``apb_pready``). Each
+       core reset clears the counters, so every counter read needs a
+       decoded codeword first, while ID and the threshold need none. ID
+       is not 0, so a cleared snapshot shows.
    * - R7
      - Low
      - The tag and framing flag were kept in the west strip, but the status
        beat is built in the east strip, and no bus joined them.
      - The dispatcher sends both on the load bus, and the engine returns
        them on its status outputs.
-     - Cluster bench, runs workload and framing (planned). The tag and
-       framing bit of every status beat with completion out of order,
-       including a codeword whose tlast comes one beat early.
+     - Cluster bench, run ``test=framing,seed=2``. The tag and framing bit
+       of every status beat with completion out of order, including a
+       codeword whose tlast comes one beat early.
    * - R8
      - Medium
      - With 32 macros of 1.5 mW an engine drew 48 mW of macro power
@@ -111,7 +128,7 @@ First review
      - Six fakeram7_256x256 per engine (9 mW), and the top grid fed at
        pad-sized regions on the bump pitch.
      - Sign-off IR check at both levels with the sources on the bump array
-       and 1.5 mW on every macro (planned).
+       and 1.5 mW on every macro (planned for the routed levels).
    * - R9
      - Low
      - Thirty-two narrow macro columns with 2 um halos left 11,000 um2 of
@@ -119,9 +136,9 @@ First review
        hold buffers, 70 to 80% of the rows.
      - Two edge columns of three large macros, so that halos take little of
        the core.
-     - Engine placement run with cell area over free row area and
-       global-route overflow, and the early sign-off check on the placed
-       DEF (planned).
+     - Engine placement run P2, with cell area over free row area at
+       36.8% and 5 global-route edges over derated capacity. The early
+       sign-off of the placed DEF.
    * - R10
      - Low
      - Crossings of the macro columns were planned on M5, which is vertical,
@@ -130,9 +147,8 @@ First review
      - All logic between the two macro columns, crossings on M6 outside the
        band, and no engine M6 shape in the band, where M5 stripes carry the
        grid.
-     - Engine global route with the band blocked, reporting M6 use and the
-       free tracks of the band in the abstract, and the floorplan check in
-       CI that holds the band (planned).
+     - The floorplan check (``scripts/check_floorplan.py``) holds the band
+       free of engine M6 shapes in the placed engine and in its abstract.
 
 Second review
 =============
@@ -158,8 +174,7 @@ resets, and four more cases failed.
        replacement rule. A flip clears the table, so the new decision starts
        with no votes and correct offers can flip it back. The model decodes
        noisy codewords with this rule.
-     - Model self-test of a wrong flip that recovers (planned). Cluster
-       bench, run workload (planned).
+     - Model self-test ``wrong_flip_is_undone``.
    * - C2
      - Medium
      - Recovery after an early or late tlast was undefined, and counting
@@ -168,16 +183,17 @@ resets, and four more cases failed.
        early tlast ends the load, the engine pads zero records, and a
        flagged result follows. Beats after the 432nd are dropped up to and
        including the one with tlast.
-     - Cluster bench, run framing, with good codewords after each case
-       (planned).
+     - Cluster bench, run ``test=framing,seed=2``, with an early tlast at
+       431 and at 430 beats and a late one at 434 beats, each followed by
+       good codewords.
    * - C3
      - High
      - An error-free codeword could run all 20 iterations, because no
        update ever happens to stop it.
      - The syndrome is tested after the load, before word 0, and a zero
        syndrome goes straight to the unload with zero iterations.
-     - Cluster bench, run clean, error-free codewords sustained at 432
-       cycles each (planned).
+     - Cluster bench, run ``test=clean``, error-free codewords sustained at
+       432 cycles each.
    * - C4
      - Low
      - A short core reset during an APB read could let the core capture the
@@ -185,4 +201,5 @@ resets, and four more cases failed.
      - The core reset lasts at least 72 core cycles and 50 ns (five APB
        cycles). An assertion checks that the snapshot is stable from
        acknowledge to capture.
-     - Cluster bench, run resets (planned).
+     - Cluster bench, run ``test=reset_step,seed=8``, and the snapshot
+       stability assertion in ``cdc_handshake``.

@@ -130,15 +130,22 @@ other, and the codewords that follow it are decoded normally.
 APB registers
 =============
 
-The slave follows APB with ``apb_pready`` and ``apb_pslverr`` and without
-byte strobes. Every access crosses to the core domain and back, so
-``apb_pready`` stays low for a number of ``apb_clk`` cycles that depends on
-the phase of the two clocks, and for as long as the core is in reset. A write
-completes once the core holds the new value, and a read returns the value of
-the core. An access that is refused completes with ``apb_pslverr`` high, has
-no effect and reads 0. Addresses are byte addresses of 32-bit registers, and
-the value written is the whole of ``apb_pwdata``, so a write with any bit set
-above its field is out of range. Unused bits read 0.
+The slave answers with ``apb_pready`` and ``apb_pslverr`` and has no byte
+strobes. It registers ``apb_psel`` and starts an access in the first cycle in
+which the registered select is high, so ``apb_penable`` is not used. Every
+access crosses to the core domain and back. At idle ``apb_pready`` rises after
+five wait cycles (a write took 91 core cycles and a read 92 from the setup
+cycle to ``apb_pready`` in run ``test=reset_step,seed=8``), and it stays low
+for as long as the core is in reset. A write completes once the core holds
+the new value, and a read returns the value of the core.
+
+An access that is refused completes with ``apb_pslverr`` high, has no effect
+and reads 0. Writes read 0 as well. ``apb_prdata`` and ``apb_pslverr`` keep
+their last value between transfers, and an APB reset clears them.
+Addresses are byte addresses of 32-bit registers, and an address with
+``apb_paddr[1:0]`` not 0 is refused. The range check uses the whole 32-bit
+value of ``apb_pwdata``, so a write with any bit set above its field is out
+of range. Unused bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +183,8 @@ above its field is out of range. Unused bits read 0.
      - ENGINE_BUSY
      - RO
      - 0x00
-     - [7:0] bit e is 1 while engine e is busy
+     - [7:0] bit e is 1 while ``load_ready`` of engine e is low, three
+       core cycles late
      - 
      - A write is refused
    * - 0x100 + 16e
@@ -211,12 +219,17 @@ above its field is out of range. Unused bits read 0.
 Engine e runs from 0 to 7, so the counters occupy 0x100 to 0x17C. Every other
 address, including one that is not a multiple of 4, is refused for reads and
 writes. An engine is busy from the first beat of a codeword until it can take
-the next one, which is while its ``load_ready`` is low. The counters count
-codewords whose status beat has been accepted on m_axis, and they wrap at
-2^32. Only a core reset clears them.
+the next one, which is while its ``load_ready`` is low. ENGINE_BUSY follows
+``load_ready`` three core cycles late. It therefore reads 0xFF in the first
+three core cycles after a core reset, and a read that waited through a core
+reset can return 0xFF. The counters count codewords whose status beat has
+been accepted on m_axis, from the fourth core cycle after that beat, and they
+wrap at 2^32. Only a core reset clears them.
 
-Each engine takes the two configuration values with the first beat of a
-codeword and keeps them until its status beat.
+A codeword is decoded at the two configuration values in force when its first
+beat is accepted on s_axis, and its engine keeps them until its status beat.
+The dispatcher pairs every beat with its own copy of the configuration, and a
+write completes only after that copy holds the new value.
 
 Where requests meet
 ===================
@@ -231,18 +244,18 @@ Where requests meet
      - They never overlap, because APB has one master and one access at a
        time.
    * - A configuration write while codewords are loading
-     - Each engine uses the values it took with the first beat of its
-       codeword. A codeword whose first beat is accepted after the
-       ``apb_pready`` of the write uses the new value, one accepted before
-       the write's setup cycle uses the old value, and one accepted in
-       between may use either.
+     - Each codeword uses the values in force when its first beat was
+       accepted on s_axis. A codeword whose first beat is accepted after
+       the ``apb_pready`` of the write uses the new value, one accepted
+       before the write's setup cycle uses the old value, and one accepted
+       in between may use either.
    * - A codeword start while several engines are idle
      - The lowest-numbered idle engine takes it.
    * - Several engines with a finished result
      - The collector serves them round robin, starting after the engine it
        served last. The order in which codewords complete is free.
    * - A counter or ENGINE_BUSY read while codewords complete
-     - The counters update in the cycle in which the status beat is
+     - The counters update four core cycles after the status beat is
        accepted. A read returns a value that was current in some core cycle
        between the setup cycle of the read and its ``apb_pready``. Two reads
        may fall on either side of one update.
@@ -303,17 +316,17 @@ Name                       Dir  Width  Meaning
 ``load_data``              in   240    Eight symbol fields, symbol k at [30k+29:30k]
 ``load_tag``               in   16     Tag, with the first beat
 ``load_framing``           in   1      Framing error, with the last beat
-``load_ready``             out  1      Engine idle and able to take a first beat
+``load_ready``             out  1      Engine idle and able to take a first beat, registered
 ``cfg_threshold``          in   3      Threshold, taken with the first beat
 ``cfg_max_iter``           in   5      Iteration limit, taken with the first beat
 ``result_valid``           out  1      Result beat valid
 ``result_last``            out  1      With the 192nd result beat
 ``result_data``            out  96     Symbols 16k to 16k + 15 of result beat k, symbol 16k + i at [6i+5:6i]
-``result_ready``           in   1      Result beat accepted
+``result_ready``           in   1      Result beat accepted, drives only the output registers
 ``status_tag``             out  16     Tag of the codeword
 ``status_iterations``      out  5      Iterations, 0 to 20
 ``status_syndrome_zero``   out  1      Decoding ended with a zero syndrome
-``status_framing``         out  1      Early ``load_last``, or ``load_framing`` set
+``status_framing``         out  1      ``load_framing`` on the beat with ``load_last``, or ``load_last`` before beat 432
 =========================  ===  =====  ===================================================
 
 A first beat may be sent only while ``load_ready`` is high. ``load_ready``
@@ -325,7 +338,13 @@ failing that, after 432 beats. A load that ends before 432 beats sets
 
 The result is 192 beats with a valid and ready handshake. ``result_data`` and
 ``result_last`` stay stable while ``result_valid`` is high and
-``result_ready`` low. The ``status_*`` outputs are stable from the first
-result beat to the last. ``load_ready`` rises again once the last result
-beat has been accepted and the engine can take a new first beat. During
-``core_rst_n``, ``load_ready`` and ``result_valid`` are low.
+``result_ready`` low. The port is a register slice, so it sends one beat per
+cycle while ``result_ready`` is high. The ``status_*`` outputs are stable
+from the first result beat to the last. ``load_ready`` rises two cycles
+after the last result beat has been accepted, when the engine can take a new
+first beat. During ``core_rst_n``, ``load_ready`` and ``result_valid`` are
+low.
+
+Every input has a budget of 450 ps and every output of 360 ps outside the
+engine, as given in the HOSUR-LDPC specification, section Engine port
+budgets.

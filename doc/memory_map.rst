@@ -63,7 +63,8 @@ Set    Macro  Lanes    Words
 
 Symbol v is thus in set (v / 12) mod 2, address v / 24, macro (v mod 12) / 4
 and bits 64k + 63 to 64k with k = v mod 4. The layout of the 64-bit record is
-given in the HOSUR-LDPC specification, section Record.
+given in the HOSUR-LDPC specification, section Record. Every write sets bit
+63 of each record to 0.
 
 Accesses
 ========
@@ -71,18 +72,25 @@ Accesses
 Every access covers whole 256-bit macro words, because the macro has no
 write mask.
 
-==========================  ===========  ==============  ===========
-Access                      Set          Macros          Address
-==========================  ===========  ==============  ===========
-Decode read of word g       g mod 2      all three       g / 2
-Write-back of word g        g mod 2      all three       g / 2
-Load of group q             (q/3) mod 2  q mod 3         (q/3) / 2
-Unload read a (0 to 127)    both         all six         a
-==========================  ===========  ==============  ===========
+=================================  ===========  ==============  ==============================================
+Access                             Set          Macros          Address
+=================================  ===========  ==============  ==============================================
+Decode read of word g              g mod 2      all three       g / 2
+Write-back of word g               g mod 2      all three       g / 2
+Load of group q                    (q/3) mod 2  q mod 3         (q/3) / 2
+Unload read of beat k = 3p + f     both         all six         Set 0 at 2p + (f > 0), set 1 at 2p + (f = 2)
+=================================  ===========  ==============  ==============================================
 
 A load beat b writes the groups 2b and 2b + 1 of four symbols each, which
 always fall in two different macros. The write-back of word g comes nine
 cycles after its read, while word g + 9 is read from the other set.
+
+The unload reads both sets once for each of its 192 result beats, each set at
+its own address. Beat k (p from 0 to 63, f from 0 to 2) holds symbols 16k to
+16k + 15, so it takes 12, 8 or 4 symbols from set 0 and 4, 8 or 12 from set 1
+for f = 0, 1 and 2, and every address from 0 to 127 is read. In the table a
+comparison counts 1 when it holds and 0 otherwise. A beat whose data arrives
+while both registers of the result port hold a beat is read again.
 
 Each macro updates ``rd_out`` at the rising edge of ``clk`` when ``ce_in`` is
 high and holds it otherwise. A write returns the word as it was before the

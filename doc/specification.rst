@@ -188,7 +188,7 @@ Bits   Name     Meaning
 53:51  n1       Count of vote entry 1
 59:54  y2       Value of vote entry 2
 62:60  n2       Count of vote entry 2
-63              Always 0
+63              Written as 0
 =====  =======  ====================
 
 The vote table is sorted by count, highest first. A count of 0 marks an empty
@@ -288,15 +288,18 @@ Decoding ends in one of three ways:
 * Otherwise decoding stops after cfg_max_iter full iterations and reports
   cfg_max_iter iterations and a nonzero syndrome.
 
-When the engine sees the zero syndrome, it has already read the words behind
-the stop word. They are squashed, so none flips and their records stay as
-they were. In the serial schedule these visits would change nothing either,
-because every check they sample is already zero. The engine must not count
-them, so a stop word at the end of an iteration does not start the next one.
+When the engine sees the zero syndrome, it has already read the 12 words
+behind the stop word. It writes them back unchanged and does not count them,
+so a stop word at the end of an iteration does not start the next one. By
+the separation rule every check that these words sample already holds its
+final value, which is zero. Every offer then equals the hard decision and
+scores 0, so no symbol flips and the records are those of the serial
+schedule, which never visits these words.
 
 The threshold (cfg_threshold, 1 to 7, default 3) and the iteration limit
-(cfg_max_iter, 1 to 20, default 20) are taken by each engine with the first
-beat of its codeword and kept until its status beat.
+(cfg_max_iter, 1 to 20, default 20) that are in force when the first beat of
+a codeword is accepted on s_axis apply to the whole codeword (see
+`Registers, counters and configuration`_).
 
 Framing
 -------
@@ -336,24 +339,39 @@ and the top never overrides it.
 Pipeline
 --------
 
-A word passes a pipeline of ten cycles, counted from its address cycle, and
-a new word enters every cycle.
+A word passes a pipeline counted from the cycle in which its registered
+address reaches the macros (cycle 0), and a new word enters every cycle.
+The control of the words in flight is a shift register indexed by this
+cycle.
 
-======  ====================
-Cycle   Work
-======  ====================
-0       Word address registered (set g mod 2, address g / 2), with the block, the word within it and the block's row of the code table
-1       SRAM access in the three macros of the set
-2       Record registered after the set select, three syndromes sampled per lane with same-cycle forwarding
-3 to 6  Offers, scores, the three folds and the flip decision
-7 to 8  Deltas h (x + x') for the three checks
-9       Syndrome update applied and record written back
-======  ====================
+========  ===================================================================
+Cycle     Work
+========  ===================================================================
+0         Word address at the macros (set g mod 2, address g / 2), with the
+          word number and its iteration. The code table row of the block is
+          looked up from the registered word
+1         SRAM access in the three macros of the set. Code table row
+          registered
+2         Record registered after the set select. Three syndromes sampled
+          per lane with same-cycle forwarding
+3         Samples multiplied by the inverse coefficients and registered with
+          the record
+4         Offers, scores and offer matches registered
+5 to 7    Folds a, b and c, one per cycle, and the flip decision in cycle 7
+8         New record and x + x' registered. Deltas h (x + x') formed and
+          placed for the rings
+9         Syndrome update applied and record written back
+10 to 12  Zero flag taken from the ring over two register stages. Stop
+          decided in cycle 12
+========  ===================================================================
 
 The update of word g lands in cycle 9, the sample cycle of word g + 7, and the
 separation rule keeps every word that shares a check with word g at least
 that far behind it. Updates are applied as XOR at the file, so two updates of
-one check in flight are never lost.
+one check in flight are never lost. The zero flag shows the update of word g
+in its cycle 12, where the stop is decided with the iteration count of word
+g. After the last word that is read, the rings take seven more steps so that
+its update lands.
 
 Syndrome file
 -------------
@@ -374,7 +392,8 @@ lane always reads and writes fixed positions:
   Lane l adds its delta for row r at position (l + 12 - delta) mod 96, where
   delta = d[r][j] for w >= 1 and 0 for w = 0. Updates reach positions 0 to 23
   only.
-* Zero flag. The NOR of all 2,304 bits.
+* Zero flag. The NOR of all 2,304 bits, reduced over two register stages, so
+  it trails the ring by two cycles.
 
 The rings are cleared when a load starts. They step once for each load word,
 and once per cycle while decoding, from the first sample to the last update.
@@ -398,7 +417,7 @@ edge, the macro samples them at the next, its data is valid 218 ps after that
 edge, and the record register takes it through the set select at the third
 edge. The read thus stays at two cycles from the registered address to the
 registered record. Every write covers a whole 256-bit macro word, since the
-macro has no write mask.
+macro has no write mask, and writes bit 63 of every record as 0.
 
 Load and unload
 ---------------
@@ -406,35 +425,73 @@ Load and unload
 Load beat b carries the 4-symbol groups 2b and 2b + 1. Group q goes to word
 q / 3, macro q mod 3, set (q / 3) mod 2 and address (q / 3) / 2, so the two
 groups of a beat always use two different macros. Word 2m is complete after
-beat 3m + 1 and word 2m + 1 after beat 3m + 2. When a word is complete, lane
-l adds its contribution h[r][j] c0 at position l of each used ring, and then
-the rings step.
+beat 3m + 1 and word 2m + 1 after beat 3m + 2. The first candidates of a
+complete word are registered. One cycle later, when the code table row of
+its block is registered as well, lane l forms its contribution h[r][j] c0
+for position l of each used ring, and the rings add it as they step in the
+following cycle. The last load word reaches the zero flag four cycles after
+the load ends. The engine then either decodes or, with a zero syndrome, goes
+straight to the unload.
 
-The unload reads both sets at one address a, which gives words 2a and 2a + 1
-(symbols 24a to 24a + 23), for a = 0 to 127, and sends 192 result beats of 16
-symbols. It starts only after every write-back has landed.
+The unload starts only after every write-back has landed. It reads both sets
+once per result beat, 192 reads in all, with an address for each set. Result
+beat k = 3p + f (p from 0 to 63, f from 0 to 2) holds symbols 16k to
+16k + 15, which it reads from set 0 at address 2p + 1 when f > 0 (else 2p)
+and from set 1 at address 2p + 1 when f = 2 (else 2p).
 
-An engine is busy for the load (432 cycles), N iterations of 288 cycles, the
-unload (192 cycles), and at most 32 cycles for the pipeline drain (about 12)
-and the hand-over to the next codeword. That is 2,384 cycles at N = 6 and
-6,416 cycles at N = 20.
+The result port is a register slice, an output register with a skid
+register behind it. ``result_ready`` drives only these registers and its own
+registered copy. With ``result_ready`` high the port sends one beat per
+cycle. While the skid register holds a beat, no read is issued, and a beat
+whose data arrives then is read again. ``load_ready`` rises two cycles after
+the last result beat is accepted.
+
+With ``result_ready`` held high, a codeword keeps the engine busy from its
+first load beat to its last result beat for these times:
+
+==============================  =========================================================
+Outcome                         Cycles
+==============================  =========================================================
+Zero syndrome after the load    633
+Zero syndrome in iteration N    366 + 288 N to 653 + 288 N (2,094 to 2,381 at N = 6)
+Limit of N iterations reached   645 + 288 N (6,405 at N = 20)
+==============================  =========================================================
+
+In run ``set=basic`` of the engine testbench, codeword 7 (6 iterations, zero
+syndrome late in iteration 6) took 2,376 cycles and codeword 6 (20 iterations)
+6,405 cycles.
 
 Assertions and covers
 ---------------------
 
 The engine RTL carries these assertions, written over existing registers so
-that they add no cells. Each has a cover of its antecedent, and the engine
-testbench must hit every cover.
+that they add no cells. Each has a cover of its antecedent, and both
+testbenches hit every cover.
 
-=======================================================================  ====================
-Assertion                                                                Cover
-=======================================================================  ====================
-A read and a write never address the same set in one cycle               A read and a write in the same cycle
-The select of the read data equals the set addressed two cycles earlier  Each set selected
-No unload read while a write-back is pending                             The first unload read right after the last write-back
-No sample while an update to its check is pending                        A sample that includes an update landing in the same cycle
-Zero stop (cover only)                                                   The zero flag rising with a flip in flight
-=======================================================================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Assertion
+     - Label
+     - Cover
+   * - A read and a write never address the same set in one cycle
+     - ``set_collision``
+     - A read and a write in the same cycle
+   * - The select of the read data equals the set addressed two cycles
+       earlier
+     - ``bank_select_0``, ``bank_select_1``
+     - Each set selected
+   * - No unload read while a write-back is pending
+     - ``unload_after_writes``
+     - An unload read in the cycle after a write-back
+   * - No sample while an update to its check is pending
+     - ``separation``
+     - A sample that includes an update landing in the same cycle
+       (``write_through``)
+   * - Zero stop (cover only)
+     - ``zero_stop_in_flight``
+     - A zero stop with words in flight behind the stop word
 
 Top level
 =========
@@ -454,6 +511,13 @@ load_framing with beat 432 and drops the remaining beats. It holds
 ``s_axis_tready`` low only while it waits at a codeword start for an idle
 engine, or while the core is in reset.
 
+The dispatcher keeps its own copy of the configuration registers. Each beat
+is paired with the copy as it stands in the cycle in which the beat is
+accepted, and the pair passes the skid together. With the first beat of a
+codeword the dispatcher loads the configuration registers of the row beside
+its load registers, and these drive the ``cfg_*`` pins of the four engines
+of the row.
+
 Collector
 ---------
 
@@ -468,20 +532,33 @@ Registers, counters and configuration
 -------------------------------------
 
 ``engine_counters`` in the core domain keeps four 32-bit counters for every
-engine (codewords, failures, CRC errors and the sum of iterations). They
-update when the status beat is accepted on m_axis and wrap at 2^32. It also
-holds the configuration, which exists only in the core domain, and the held
-snapshot register, which has no reset. ``apb_regs`` is the APB slave in the
-``apb_clk`` domain. Every access crosses to the core through
-``cdc_handshake``, a four-phase level handshake whose data the sender holds.
-A write completes after the core holds the value, and a read returns the
-value of the core through the snapshot. Only ``cdc_handshake``,
-``sync_cell`` and ``reset_sync`` connect the two domains.
+engine (codewords, failures, CRC errors and the sum of iterations). A status
+beat accepted on m_axis shows in them from the fourth core cycle after it,
+and they wrap at 2^32. It also holds the configuration registers and the
+held snapshot register, which has no reset. ENGINE_BUSY is the inverse of the
+engines' ``load_ready`` three core cycles late, because it passes the
+dispatcher's register, a retiming register halfway across the die and a
+register of its own. ``apb_regs`` is the APB slave in the ``apb_clk``
+domain. Every access crosses to the core through ``cdc_handshake``, a
+four-phase level handshake whose data the sender holds, and a read returns
+the value of the core through the snapshot. An assertion in
+``cdc_handshake`` checks that the snapshot stays stable from the acknowledge
+until the APB side can no longer capture it, through a core reset as well.
+Only ``cdc_handshake``, ``sync_cell`` and ``reset_sync`` connect the two
+domains.
 
-The configuration goes to the cfg pins of every engine, which takes it with
-the first beat of its codeword and keeps it until its status beat. A change
-therefore never acts in the middle of a codeword, and the model decodes each
-codeword at the values it was loaded with.
+The configuration exists only in the core domain. The dispatcher's copy
+follows the registers of ``engine_counters`` two core cycles behind,
+through the retiming register halfway across the die and a register of its
+own. It holds a written value from the cycle in which the core raises the
+acknowledge of the write, three ``apb_clk`` edges before ``apb_pready``, so
+a write completes only after the dispatcher's copy holds the new value.
+
+A codeword uses the configuration in force when its first beat is accepted
+on s_axis. The engine takes it from its ``cfg_*`` pins with the first beat
+and keeps it until its status beat. A change therefore never acts in the
+middle of a codeword, and the model decodes each codeword at the values it
+was loaded with.
 
 Why P is 12
 ===========
@@ -495,9 +572,12 @@ that is 3,248 cycles at N = 6, which fits only while no codeword takes more.
 Any spread around a mean of six leaves all eight engines busy at some
 codeword starts. At P = 12 an iteration takes 288 cycles, an engine is busy
 2,384 cycles at N = 6, and the input never stalls while no codeword takes
-more than 9 iterations.
+more than 9 iterations. The engine as built stays within this estimate (see
+`Load and unload`_).
 
-A queue model of the dispatcher gives these cycles per accepted codeword:
+The queue model of the dispatcher in the reference model (run
+``model queue``, 200,000 codewords per spread) gives these cycles per
+accepted codeword:
 
 ===========================  =====  ======
 Iterations per codeword      P = 8  P = 12
@@ -507,10 +587,10 @@ Uniform from 4 to 8          461    432.0
 Spread around a mean of 5.5  444    432.0
 ===========================  =====  ======
 
-P = 12 also divides 96, so a column block is exactly 8 words. The workload
-run of the cluster testbench measures the cycles per accepted codeword on the
-RTL at a mean of 5.5 to 6 iterations with a natural spread and at least one
-codeword stopped at 20.
+P = 12 also divides 96, so a column block is exactly 8 words. On the RTL,
+run ``test=workload`` of the cluster testbench measures 432.0 cycles per
+accepted codeword at a mean of 5.800 iterations, with a natural spread and a
+peak of 20.
 
 Floorplan
 =========
@@ -518,46 +598,72 @@ Floorplan
 Engine outline
 --------------
 
-The engine outline is about 180 um wide and 255 um tall (see `Sizes and
-margins`_). The three macros of set 0 stand in a column on the west edge,
-mirrored so that their pins face east, and the three of set 1 in a column on
-the east edge with their pins facing west. Lanes 0 to 3 are at the bottom, 4
-to 7 in the middle and 8 to 11 at the top. All logic sits between the two
-columns, each lane group at the height of its macros and ``syndrome_file`` in
-the center. The record buses thus run straight from the macro pins to their
-lanes and no logic wire crosses a macro. A column of three macros is 252 um
-tall, which leaves 3 um of the 255 um for the gaps between them.
+The engine die is 170.208 x 254.34 um, a core of 168.048 x 252.18 um with a
+margin of 1.08 um (see `Sizes and margins`_). The three macros of set 0
+stand in a column on the west edge, mirrored so that their pins face east,
+and the three of set 1 in a column on the east edge with their pins facing
+west. The three macros of a column abut, 252 um in all, and each keeps a halo
+of 3 um in x and 2 um in y. Lanes 0 to 3 are at the bottom, 4 to 7 in the
+middle and 8 to 11 at the top. All logic sits between the two columns, each
+lane group at the height of its macros and ``syndrome_file`` in the center.
+The record buses thus run straight from the macro pins to their lanes and no
+logic wire crosses a macro.
 
-========================================================================  ====================
-Pins                                                                      Edge
-========================================================================  ====================
-``load_*`` (valid, last, 240 data bits, tag, framing, ready)              West
-``result_*`` (valid, last, 96 data bits, ready), ``status_*``, ``cfg_*``  East
-``core_clk``, ``core_rst_n``, ``scan_*``                                  North, near the center
-========================================================================  ====================
+================================================================================  ====================
+Pins                                                                              Edge
+================================================================================  ====================
+``load_*`` (valid, last, 240 data bits, tag, framing, ready), ``cfg_*``           West
+``result_*`` (valid, last, 96 data bits, ready), ``status_*``                     East
+``core_clk``, ``core_rst_n``, ``scan_*``                                          North, near the center
+================================================================================  ====================
 
-The engine routes M1 to M6. The middle third of its height (85 um) is a band
-with no engine M6 shape at all, where M5 stripes carry the grid, so the top
-keeps a third of the M6 tracks across every engine for its buses. Pins and
-their wires cross the macro columns on M6 above and below the band, because
-M5 is vertical and the macros block M1 to M4. The grid uses M1 and M2 rails
-with M5 and M6 stripes, and the M6 stripes are the supply pins of the engine.
-The macro clock pins hang on the register clock tree, not on a tree of their
-own.
+The ``cfg_*`` pins are on the west edge because the configuration now comes
+with the load bus from the west strip. The placed engine of run P2 and its
+abstract still have them on the east edge, and the top of run P3 counts their
+eight wires per row in the east strip.
+
+The engine routes M1 to M6. The middle third of its height (y = 84.78 to
+169.56 um) is a band with no engine M6 shape at all, where M5 stripes carry
+the grid, so the top keeps a third of the M6 tracks across every engine for
+its buses. Pins and their wires cross the macro columns on M6 above and below
+the band, because M5 is vertical and the macros block M1 to M4. The grid uses
+M1 and M2 rails with M5 and M6 stripes, and the M6 stripes are the supply
+pins of the engine. The macro clock pins hang on the register clock tree, not
+on a tree of their own.
+
+The placed engine (run P2) gives these results:
+
+==================================================  ==================
+Item                                                Run P2
+==================================================  ==================
+Setup slack at the slow corner                      +14.4 ps, TNS 0
+Utilization (cells, taps and macros over the core)  60.47%
+Cell area over free row area                        36.8%
+SLVT share of the cells                             2.0%
+Global-route edges over derated capacity            5
+Scan chains                                         4 of 2,930 flops
+==================================================  ==================
 
 Top outline
 -----------
 
-The top is a rectangle. The west strip holds the input registers and the
-dispatcher. The east strip holds the collector, the CRC, the counters and, at
-its south end over its pins, the APB block. Between the strips stand two rows
-of four engines. The lower row (``u_engine_0`` to ``u_engine_3``, west to
-east) is placed R0 and the upper row (``u_engine_4`` to ``u_engine_7``) MX,
-so that the north edge of every engine, with its clock pin, faces the
-horizontal center channel. The three vertical channels of each row and the
-center channel are plain, at most 12 um wide, and hold only repeaters and
-clock buffers. With 12 um channels the engine array is
-4 x 180 + 3 x 12 = 756 um wide and 2 x 255 + 12 = 522 um tall.
+The top die is 778.608 x 522.99 um. The west strip holds the input registers
+and the dispatcher. The east strip holds the collector, the CRC, the
+counters and, at its south end over its pins, the APB block. Between the
+strips stand two rows of four engines. The lower row (``u_engine_0`` to
+``u_engine_3``, west to east) is placed R0 and the upper row (``u_engine_4``
+to ``u_engine_7``) MX, so that the north edge of every engine, with its clock
+pin, faces the horizontal center channel. The three vertical channels of
+each row are 12.0 um wide and the center channel 11.992 um. They are plain
+and hold only repeaters and clock buffers.
+
+The engines span 4 x 170.208 + 3 x 12 = 716.832 um. The west strip is
+20.736 um wide and the east strip 38.88 um, which gives a core width of
+776.448 um. The strips are sized by the bus wires that turn in them, 266
+load wires of a row in the west and 496 result, status and configuration
+wires of a row in the east (run P3), rather than by the 2,630 um2 of the
+top's own cells. The core is 2 x 254.34 + 12 = 520.68 um tall, rounded up
+to 1,929 rows (520.83 um). The die adds a margin of 1.08 um on each side.
 
 ==========================================  =====
 Ports                                       Edge
@@ -567,12 +673,15 @@ Ports                                       Edge
 ``apb_*``, ``apb_clk``, ``apb_rst_n``       South
 ==========================================  =====
 
-Each row has one broadcast load bus of about 260 wires, which runs east over
-the engines in the reserved M6 band with repeaters in the channels. Each
-engine has its own result and status bus east to the collector. The busiest
-band, over the third engine of a row, carries about 480 of its 1,330 tracks.
-Every bus takes one cycle from a strip register to an engine pin register,
-over at most about 600 um. The top routes signals up to M7.
+Each row has one broadcast load bus of about 270 wires, with the
+configuration, which runs east over the engines in the reserved M6 band with
+repeaters in the channels. Each engine has its own result and status bus east
+to the collector. The busiest band, over the third engine of a row, carries
+about 480 of its 1,330 tracks. Every bus takes one cycle from a strip
+register to an engine pin register, over at most about 611 um (see `Engine
+port budgets`_). The configuration and the idle flags of the engines cross
+between the strips through a retiming register halfway across the die. The
+top routes signals up to M7.
 
 The ``core_clk`` trunk enters the west edge at the center channel and runs
 east along it to the eight engine clock pins and to both strips. The strip
@@ -587,6 +696,9 @@ per rail is shared as 1% inside the engine and 2% in the top, since the drops
 of the two levels add. Each macro is assumed to draw 1.5 mW, which makes
 9 mW per engine.
 
+The placed top (run P3) has a setup slack of +7.8 ps at the slow corner with
+a TNS of 0. Its scan chain 32 has 4,921 flops and chain 33 has 136.
+
 Sizes and margins
 =================
 
@@ -594,15 +706,30 @@ Area and cells
 --------------
 
 Each engine holds six macros of 33.25 x 84.0 um, 2,793.0 um2 each and
-16,758 um2 in all. With about 11,000 um2 of cells after the clock tree and
-repair, an engine needs (16,758 + 11,000) / 0.62 = 44,770 um2 at the 62%
-utilization, which the outline of 180 x 255 um (45,900 um2) provides.
+16,758 um2 in all. Synthesis gives 7,707.8 um2 of cells (run S2). The swap
+to scan flops adds 854.4 um2, and 8% more for the clock tree, hold buffers
+and repair makes 9,247 um2. With about 218 um2 of taps, the core needs
+(16,758 + 9,247 + 218) / 0.62 = 42,295 um2 at 62% utilization. Its height is
+set by the three stacked macros (252 um), which take 934 rows of 0.27 um
+(252.18 um). The width is then 42,295 / 252.18 = 167.72 um, rounded up to
+168.048 um, a whole number of 0.432 um steps that keep both the sites and
+the M5 tracks on the core edge.
 
-The planned size is 47,000 cells per engine at P = 12 and 25,000 cells for
-the logic of the top itself, 401,000 in the cluster. The requirements
-estimate 35,000 per engine at P = 8. These counts are estimates, and the
-planned size is corrected from the cell count of the first synthesis. The
-outlines are fixed at RTL freeze from that count and the utilization.
+==============================  ======  =======  =========
+Netlist                         Run     Cells    Registers
+==============================  ======  =======  =========
+Engine, first synthesis         S1      50,488   11,449
+Engine, current                 S2      53,161   11,720
+Top's own logic                 P3      15,932   5,057
+Cluster, 8 x 53,161 + 15,932    S2, P3  441,220
+==============================  ======  =======  =========
+
+The plan estimated 47,000 cells per engine and 25,000 for the top's own
+logic, and the requirements 35,000 per engine at P = 8. From synthesis the
+planned size is corrected to 53,000 cells per engine and 16,000 for the top.
+The top count is that of the netlist placed in run P3. P stays 12 for the
+throughput reason given in `Why P is 12`_, which the cell count does not
+change.
 
 Period budget
 -------------
@@ -627,38 +754,64 @@ Cells are derated 5% early and late. Hold uncertainty is 8 ps.
 Port budgets
 ------------
 
-Each budget counts from the mean clock arrival at the port registers, and
-every port is registered next to its pin.
+Each budget counts from the mean clock arrival at the port registers, with a
+minimum delay of 0, and every port is registered next to its pin.
 
-==========================================  ==============  ===================
-Ports                                       External delay  Left inside the top
-==========================================  ==============  ===================
-``s_axis_*`` inputs and ``s_axis_tready``   355 ps          333 ps
-``m_axis_*`` outputs and ``m_axis_tready``  284 ps          404 ps
-``apb_*``                                   4.5 ns          5.2 ns
-==========================================  ==============  ===================
+===============================================  ==========  ===================  ==========
+Ports                                            Func        Left inside in func  Shift
+===============================================  ==========  ===================  ==========
+``s_axis_*`` inputs and ``s_axis_tready``        355 ps      333 ps               2.5 ns
+``m_axis_*`` outputs and ``m_axis_tready``       284 ps      404 ps               2.0 ns
+``apb_*``                                        4.5 ns      5.2 ns               2.25 ns
+``scan_in``, ``scan_out``, chains 0 to 32        213 ps      475 ps               1.5 ns
+``scan_in[33]``, ``scan_out[33]``                3.0 ns      6.7 ns               1.5 ns
+===============================================  ==========  ===================  ==========
 
 ``s_axis_tready`` goes back to the read buffer across the die, so it takes
 the budget of its stream. The APB figure leaves 300 ps of uncertainty from
-the 10 ns period.
+the 10 ns period. The scan ports take 30% of the period of their clock in
+func. In shift every clock runs at 5 ns, the stream and APB ports keep the
+share of the period that they have in func, and the scan ports take 1.5 ns,
+so every port keeps at least 1.5 ns.
 
 Engine port budgets
 -------------------
 
 Every engine input is registered at its first flop and every output comes
 from a flop. Each bus between a strip register and an engine pin register
-has one core cycle (688 ps after uncertainty), shared between the top and
-the engine.
+has one core cycle (688 ps after uncertainty), shared between the top and the
+engine. The load bus runs about 611 um from a register of the west strip to
+the pin of the farthest engine, and the result bus about 597 um from the
+output register of an engine to the east strip. Both are timed at the slow
+corner with 5% derate and BUFx12f repeaters, which stand only in the
+channels and so drive M6 segments of about 192 um.
 
-The figures below are entered from the engine constraints.
+=============================================  ===============  =================
+ps                                             Load bus         Result bus
+=============================================  ===============  =================
+Clock to output of the strip register          75
+Strip buffer                                   30
+Four repeater stages                           264
+Wire and repeaters                                              272
+Setup of the east strip register                                8
+Skew between strip and engine registers        30               30
+Detours                                        50               50
+External delay at the engine pin               450              360
+Left to the engine                             238              328
+=============================================  ===============  =================
 
-============================================  ===========  ============
-Engine pins                                   Input delay  Output delay
-============================================  ===========  ============
-``load_*`` (inputs), ``load_ready``           pending      pending
-``cfg_*``                                     pending
-``result_*``, ``status_*``, ``result_ready``  pending      pending
-============================================  ===========  ============
+The load bus arrives at the farthest pin after 369 ps, and the 449 ps with
+skew and detours are rounded up to 450 ps. The left part is what the engine
+has from its pin to its pin register, or from its output register to its pin.
+
+============================================================================  ===========  ============
+Engine pins                                                                   Input delay  Output delay
+============================================================================  ===========  ============
+``load_*`` inputs, ``cfg_*``, ``result_ready``, ``core_rst_n``, ``scan_in``   450 ps
+``load_ready``, ``result_*`` outputs, ``status_*``, ``scan_out``                           360 ps
+============================================================================  ===========  ============
+
+The minimum delays are 0, and the same figures hold in func and shift.
 
 Clocks and resets
 =================
@@ -722,5 +875,6 @@ Every flop is a scan flop, and shift runs at 200 MHz. Chains keep to one
 clock domain and never end on the first stage of a synchronizer. Each engine
 has four chains, and chain c of engine e reaches the top as ``scan_in[4e+c]``
 and ``scan_out[4e+c]``. Chain 32 is the core clock chain of the top and chain
-33 its APB clock chain. The chains are stitched in synthesis, so every
-``scan_out`` is tied to 0 in the RTL.
+33 its APB clock chain. The chains are stitched after placement, so every
+``scan_out`` is tied to 0 in the RTL. Each engine chain has 2,930 flops
+(run P2), top chain 32 has 4,921 and chain 33 has 136 (run P3).
