@@ -439,7 +439,7 @@ def check_engine(build, report):
 
     # Pins on their planned edges
     plan = [("load_*", "west", band_layer), ("result_*", "east", band_layer), ("status_*", "east", band_layer),
-            ("cfg_*", "east", band_layer), ("core_clk", "north", None), ("core_rst_n", "north", None),
+            ("cfg_*", "west", band_layer), ("core_clk", "north", None), ("core_rst_n", "north", None),
             ("scan_*", "north", None)]
     problems = []
     placed = 0

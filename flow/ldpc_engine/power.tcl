@@ -45,8 +45,8 @@ proc spread_outside_band {names edge} {
   spread_pins [lrange $names $half end] $edge M6 $::band_top [expr {$::band_top + $reach}] $::m6_supply
 }
 
-set west [port_names load_*]
-set east [concat [port_names result_*] [port_names status_*] [port_names cfg_*]]
+set west [concat [port_names load_*] [port_names cfg_*]]
+set east [concat [port_names result_*] [port_names status_*]]
 spread_outside_band $west west
 spread_outside_band $east east
 
