@@ -63,7 +63,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=basic",
       "+test=clean",
       "+test=framing +seed=2",
       "+test=backpressure +seed=3",

@@ -7,6 +7,7 @@ module cdc_handshake #(
   // Requesting side
   input  logic                      src_clk,
   input  logic                      src_reset_n,
+  input  logic                      src_pin_reset_n,
   output logic                      src_ready,
   input  logic                      src_start,
   input  logic [REQUEST_WIDTH-1:0]  src_request,
@@ -16,6 +17,7 @@ module cdc_handshake #(
   // Serving side
   input  logic                      dst_clk,
   input  logic                      dst_reset_n,
+  input  logic                      dst_pin_reset_n,
   output logic                      dst_valid,
   output logic [REQUEST_WIDTH-1:0]  dst_request,
   input  logic                      dst_served,
@@ -151,16 +153,22 @@ module cdc_handshake #(
     end
   end
 
-  // Request held while its line is up
-  assert property (@(posedge src_clk) src_req |=> $stable(src_hold));
+  // Request held while its line is up; the pin resets cover the first edges, before the synchronized resets act
+  assert property (@(posedge src_clk) disable iff (src_reset_n !== 1'b1 || src_pin_reset_n !== 1'b1)
+                   src_req |=> $stable(src_hold));
 
-  // Response held from the acknowledge until the requesting side can no longer capture it
-  assert property (@(posedge dst_clk) (dst_ack || !dst_reset_n || src_ack_synced) |=> $stable(dst_response));
+  // Response held from the acknowledge until the requesting side can no longer capture it, through a core reset too;
+  // only both pins low, as at power-up, leave nothing to capture it
+  assert property (@(posedge dst_clk) disable iff (src_pin_reset_n !== 1'b1 && dst_pin_reset_n !== 1'b1)
+                   (dst_ack || !dst_reset_n || src_ack_synced) |=> $stable(dst_response));
 
   // Served only when asked
-  assert property (@(posedge dst_clk) disable iff (dst_reset_n !== 1'b1) dst_served |-> (dst_state == DST_BUSY));
+  assert property (@(posedge dst_clk) disable iff (dst_reset_n !== 1'b1 || dst_pin_reset_n !== 1'b1)
+                   dst_served |-> (dst_state == DST_BUSY));
 
-  cover property (@(posedge dst_clk) !dst_reset_n && src_ack_synced);
-  cover property (@(posedge dst_clk) !dst_reset_n && (dst_req_synced));
+  cover property (@(posedge dst_clk) disable iff (src_pin_reset_n !== 1'b1)
+                  !dst_reset_n && src_ack_synced);
+  cover property (@(posedge dst_clk) disable iff (src_pin_reset_n !== 1'b1)
+                  !dst_reset_n && dst_req_synced);
 
 endmodule

@@ -4,6 +4,7 @@ module collector (
   input  logic                 core_clk,
   input  logic                 reset_n,
   input  logic                 port_reset_n,
+  input  logic                 pin_reset_n,
 
   // Engine results
   input  logic [7:0]           result_valid,
@@ -356,22 +357,29 @@ module collector (
     end
   end
 
-  // Queue bounds
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) fifo_count <= 3'(FIFO_DEPTH));
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) (fifo_count == 3'(FIFO_DEPTH)) |-> !taken || consume);
+  // Queue bounds; the pin reset covers the first edges, before the retimed reset has reached this unit
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   fifo_count <= 3'(FIFO_DEPTH));
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   (fifo_count == 3'(FIFO_DEPTH)) |-> !taken || consume);
 
   // Exactly 192 beats per result: the last one ends the fourth phase of beat 143
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
                    consume |-> (fifo_last[fifo_read_pointer] == ((phase == 2'd3) && (produce_index == 8'(DATA_BEATS - 1)))));
 
   // One engine ready at a time
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) $onehot0(result_ready));
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   $onehot0(result_ready));
 
   // Beats come only from the granted engine, and none after the collector went idle
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) (ready_history & ~(8'(1) << grant)) == 8'd0);
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) (state == COLLECT_IDLE) |-> !taken);
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   (ready_history & ~(8'(1) << grant)) == 8'd0);
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   (state == COLLECT_IDLE) |-> !taken);
 
-  cover property (@(posedge core_clk) skid_valid && take);
-  cover property (@(posedge core_clk) (fifo_count == 3'(FIFO_DEPTH)));
+  cover property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                  skid_valid && take);
+  cover property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                  (fifo_count == 3'(FIFO_DEPTH)));
 
 endmodule

@@ -4,6 +4,7 @@ module dispatcher (
   input  logic                 core_clk,
   input  logic                 reset_n,
   input  logic                 port_reset_n,
+  input  logic                 pin_reset_n,
 
   // Input stream
   input  logic [239:0]         s_axis_tdata,
@@ -242,15 +243,21 @@ module dispatcher (
     end
   end
 
-  // Skid never overflows
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) skid_count <= 2'd2);
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) (skid_count == 2'd2) |-> !skid_write || skid_read);
+  // Skid never overflows; the pin reset covers the first edges, before the retimed reset has reached this unit
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   skid_count <= 2'd2);
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   (skid_count == 2'd2) |-> !skid_write || skid_read);
 
   // One engine per beat, and a new codeword only to an unclaimed idle engine
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) $onehot0(load_valid));
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) (send && first) |-> $onehot(choice) && ((choice & claim) == 8'd0));
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   $onehot0(load_valid));
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   (send && first) |-> $onehot(choice) && ((choice & claim) == 8'd0));
 
-  cover property (@(posedge core_clk) (skid_count == 2'd2));
-  cover property (@(posedge core_clk) send && first && (skid_count != 2'd0));
+  cover property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                  (skid_count == 2'd2));
+  cover property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                  send && first && (skid_count != 2'd0));
 
 endmodule

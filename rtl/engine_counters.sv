@@ -3,6 +3,7 @@
 module engine_counters (
   input  logic        core_clk,
   input  logic        reset_n,
+  input  logic        pin_reset_n,
   input  logic        scan_en,
 
   // Status beat accepted on the output stream
@@ -74,12 +75,12 @@ module engine_counters (
   logic        access_valid;
   logic        access_write;
   target_t     access_target;
-  logic [2:0]  access_engine;
-  logic [1:0]  access_counter;
+  logic [31:0] access_counter_select;
   logic [4:0]  access_data;
   logic        access_threshold_ok;
   logic        access_max_iter_ok;
 
+  logic [31:0] counter_value;
   logic [31:0] read_value;
   logic        access_error;
 
@@ -196,13 +197,31 @@ module engine_counters (
 
   always_ff @(posedge core_clk) begin
     if (request_valid) begin
-      access_write        <= request_write;
-      access_target       <= request_target;
-      access_engine       <= request_address[6:4];
-      access_counter      <= request_address[3:2];
-      access_data         <= request_data[4:0];
-      access_threshold_ok <= (request_data >= 32'd1) && (request_data <= 32'd7);
-      access_max_iter_ok  <= (request_data >= 32'd1) && (request_data <= 32'd20);
+      access_write          <= request_write;
+      access_target         <= request_target;
+      access_counter_select <= (request_target == TARGET_COUNTER) ? (32'd1 << request_address[6:2]) : 32'd0;
+      access_data           <= request_data[4:0];
+      access_threshold_ok   <= (request_data >= 32'd1) && (request_data <= 32'd7);
+      access_max_iter_ok    <= (request_data >= 32'd1) && (request_data <= 32'd20);
+    end
+  end
+
+  // Select the counter by a one-hot register, so that no address bit fans out to every counter bit
+  always_comb begin
+    counter_value = '0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (access_counter_select[4 * engine]) begin
+        counter_value = counter_value | codewords[engine];
+      end
+      if (access_counter_select[4 * engine + 1]) begin
+        counter_value = counter_value | failures[engine];
+      end
+      if (access_counter_select[4 * engine + 2]) begin
+        counter_value = counter_value | crc_errors[engine];
+      end
+      if (access_counter_select[4 * engine + 3]) begin
+        counter_value = counter_value | iterations[engine];
+      end
     end
   end
 
@@ -214,14 +233,7 @@ module engine_counters (
       TARGET_THRESHOLD: read_value = {29'd0, cfg_threshold};
       TARGET_MAX_ITER:  read_value = {27'd0, cfg_max_iter};
       TARGET_BUSY:      read_value = {24'd0, engine_busy};
-      TARGET_COUNTER: begin
-        case (access_counter)
-          2'd0:    read_value = codewords[access_engine];
-          2'd1:    read_value = failures[access_engine];
-          2'd2:    read_value = crc_errors[access_engine];
-          default: read_value = iterations[access_engine];
-        endcase
-      end
+      TARGET_COUNTER:   read_value = counter_value;
       default:          read_value = '0;
     endcase
   end
@@ -278,7 +290,8 @@ module engine_counters (
     end
   end
 
-  // Events arrive at least one status beat apart
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) event_valid |-> !select_valid && !update_valid);
+  // Events arrive at least one status beat apart; the pin reset covers the first edges
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || pin_reset_n !== 1'b1)
+                   event_valid |-> !select_valid && !update_valid);
 
 endmodule

@@ -68,6 +68,9 @@ module hosur_ldpc (
   // Configuration and counters
   logic [2:0]        cfg_threshold;
   logic [4:0]        cfg_max_iter;
+  logic [2:0]        middle_threshold;
+  logic [4:0]        middle_max_iter;
+  logic [7:0]        middle_idle;
   logic              event_valid;
   logic [2:0]        event_engine;
   logic [4:0]        event_iterations;
@@ -112,13 +115,14 @@ module hosur_ldpc (
     .core_clk      (core_clk),
     .reset_n       (dispatcher_reset_n),
     .port_reset_n  (top_reset_n),
+    .pin_reset_n   (core_rst_n),
     .s_axis_tdata  (s_axis_tdata[239:0]),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tready (s_axis_tready),
-    .cfg_threshold (cfg_threshold),
-    .cfg_max_iter  (cfg_max_iter),
+    .cfg_threshold (middle_threshold),
+    .cfg_max_iter  (middle_max_iter),
     .load_ready    (load_ready),
     .load_valid    (load_valid),
     .row_data      (row_data),
@@ -323,11 +327,20 @@ module hosur_ldpc (
     .status_framing       (status_framing[7])
   );
 
+  // Retime the quasi-static buses between the strips halfway across the die. The dispatcher's copy of the configuration
+  // still takes a written value no later than the cycle in which the acknowledge rises, three APB edges before PREADY.
+  always_ff @(posedge core_clk) begin
+    middle_idle      <= engine_idle;
+    middle_threshold <= cfg_threshold;
+    middle_max_iter  <= cfg_max_iter;
+  end
+
   // East strip
   collector u_collector (
     .core_clk             (core_clk),
     .reset_n              (collector_reset_n),
     .port_reset_n         (top_reset_n),
+    .pin_reset_n          (core_rst_n),
     .result_valid         (result_valid),
     .result_last          (result_last),
     .result_data          (result_data),
@@ -350,13 +363,14 @@ module hosur_ldpc (
   engine_counters u_engine_counters (
     .core_clk         (core_clk),
     .reset_n          (counters_reset_n),
+    .pin_reset_n      (core_rst_n),
     .scan_en          (scan_en),
     .event_valid      (event_valid),
     .event_engine     (event_engine),
     .event_iterations (event_iterations),
     .event_failure    (event_failure),
     .event_crc_error  (event_crc_error),
-    .engine_idle      (engine_idle),
+    .engine_idle      (middle_idle),
     .cfg_threshold    (cfg_threshold),
     .cfg_max_iter     (cfg_max_iter),
     .request_valid    (core_request_valid),
@@ -369,19 +383,21 @@ module hosur_ldpc (
     .REQUEST_WIDTH  (45),
     .RESPONSE_WIDTH (33)
   ) u_cdc_handshake (
-    .src_clk      (apb_clk),
-    .src_reset_n  (apb_reset_n),
-    .src_ready    (request_ready),
-    .src_start    (request_start),
-    .src_request  (request),
-    .src_done     (request_done),
-    .src_response (response),
-    .dst_clk      (core_clk),
-    .dst_reset_n  (counters_reset_n),
-    .dst_valid    (core_request_valid),
-    .dst_request  (core_request),
-    .dst_served   (core_served),
-    .dst_response (core_response)
+    .src_clk          (apb_clk),
+    .src_reset_n      (apb_reset_n),
+    .src_pin_reset_n  (apb_rst_n),
+    .src_ready        (request_ready),
+    .src_start        (request_start),
+    .src_request      (request),
+    .src_done         (request_done),
+    .src_response     (response),
+    .dst_clk          (core_clk),
+    .dst_reset_n      (counters_reset_n),
+    .dst_pin_reset_n  (core_rst_n),
+    .dst_valid        (core_request_valid),
+    .dst_request      (core_request),
+    .dst_served       (core_served),
+    .dst_response     (core_response)
   );
 
   apb_regs u_apb_regs (

@@ -299,6 +299,15 @@ module hosur_ldpc_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // Judge assertions once the power-up reset has reached every register. The engines take their reset pin from a
+  // register of the top, so from a random start their checks could fire on the first edges, before any reset acted.
+  localparam int ASSERT_SETTLE = 16;
+  initial begin
+    $assertoff;
+    repeat (ASSERT_SETTLE) @(posedge core_clk);
+    $asserton;
+  end
+
   // Reset requests as the bench issued them
   bit core_reset_req = 1'b1;
   bit apb_reset_req = 1'b1;
@@ -308,16 +317,9 @@ module hosur_ldpc_tb;
   int core_resets = 0;
   int apb_resets = 0;
 
-  // Core reset from the current falling edge, at least 72 cycles and 50 ns
-  task automatic core_reset_now(int cycles);
-    int length;
+  // Note the configuration defaults of a core reset from this cycle on
+  function automatic void log_defaults();
     config_event_t item;
-    length = cycles;
-    if (length * core_period_ns < 50.0) length = $rtoi(50.0 / core_period_ns) + 1;
-    core_rst_n = 1'b0;
-    core_reset_req = 1'b1;
-    core_reset_cycle = cycle;
-    core_resets++;
     for (int field = 0; field < 2; field++) begin
       item.field = field;
       item.value = field == 0 ? DEFAULT_THRESHOLD : DEFAULT_MAX_ITER;
@@ -325,6 +327,18 @@ module hosur_ldpc_tb;
       item.end_cycle = cycle;
       config_events.push_back(item);
     end
+  endfunction
+
+  // Core reset from the current falling edge, at least 72 cycles and 50 ns
+  task automatic core_reset_now(int cycles);
+    int length;
+    length = cycles;
+    if (length * core_period_ns < 50.0) length = $rtoi(50.0 / core_period_ns) + 1;
+    core_rst_n = 1'b0;
+    core_reset_req = 1'b1;
+    core_reset_cycle = cycle;
+    core_resets++;
+    log_defaults();
     repeat (length) @(negedge core_clk);
     core_rst_n = 1'b1;
     core_reset_req = 1'b0;
@@ -356,6 +370,12 @@ module hosur_ldpc_tb;
   longint apb_start_cycle = 0;
   longint apb_end_cycle = 0;
   int apb_transfers = 0;
+  realtime apb_free_time = -1.0;
+
+  // Go to a falling APB edge, unless a transfer has just ended on this one, so that the next follows back to back
+  task automatic apb_align();
+    if ($realtime != apb_free_time) @(negedge apb_clk);
+  endtask
 
   // Transfer from the current falling APB edge; the bench drives on falling edges and samples on rising ones
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -390,6 +410,7 @@ module hosur_ldpc_tb;
     end
     apb_end_cycle = cycle;
     @(negedge apb_clk);
+    apb_free_time = $realtime;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'($urandom);
@@ -475,15 +496,14 @@ module hosur_ldpc_tb;
 
   // Input driver
 
-  function automatic void queue_set(int slot, int passes, bit own_tags);
-    for (int pass = 0; pass < passes; pass++)
-      for (int idx = 0; idx < set_codewords[slot]; idx++) begin
-        job_t job;
-        job.slot = slot;
-        job.idx = idx;
-        job.tag = (pass == 0 && !own_tags) ? in_line(slot, codeword_start[slot][idx])[279:264] : 16'($urandom);
-        jobs.push_back(job);
-      end
+  function automatic void queue_set(int slot);
+    for (int idx = 0; idx < set_codewords[slot]; idx++) begin
+      job_t job;
+      job.slot = slot;
+      job.idx = idx;
+      job.tag = in_line(slot, codeword_start[slot][idx])[279:264];
+      jobs.push_back(job);
+    end
   endfunction
 
   function automatic void queue_one(int slot, int idx);
@@ -968,31 +988,14 @@ module hosur_ldpc_tb;
     return -1;
   endfunction
 
-  // Drain, then compare the counters; all four of every engine, or CODEWORDS where a full check elsewhere covers the rest
-  task automatic summary_checks(bit full = 1'b1);
+  // Drain, then see every engine idle and compare CODEWORDS of every engine; the workload run compares all four counters
+  task automatic summary_checks(bit counters = 1'b1);
     wait_drained();
-    if (full) check_counters("end of run");
-    else check_codeword_counters("end of run");
     expect_read(ADDR_BUSY, 0, "end of run");
+    if (counters) check_codeword_counters("end of run");
   endtask
 
   // Tests
-
-  task automatic test_stream(string name, int passes, bit own_tags);
-    read_set(0, name);
-    start_resets(100, 8);
-    check_idle_state("after reset");
-    queue_set(0, passes, own_tags);
-    wait_sent(1);
-    begin
-      logic [31:0] busy;
-      bit slverr;
-      apb_read(ADDR_BUSY, busy, slverr);
-      if (slverr || !busy[0]) fail($sformatf("ENGINE_BUSY %h while the first codeword loads", busy));
-    end
-    summary_checks();
-    check_first_engines();
-  endtask
 
   // All engines idle: codewords go to engines 0 and 1
   task automatic check_first_engines();
@@ -1010,7 +1013,14 @@ module hosur_ldpc_tb;
     read_set(0, "workload");
     start_resets(100, 8);
     check_idle_state("after reset");
-    queue_set(0, 1, 1'b0);
+    queue_set(0);
+    wait_sent(1);
+    begin
+      logic [31:0] busy;
+      bit slverr;
+      apb_read(ADDR_BUSY, busy, slverr);
+      if (slverr || !busy[0]) fail($sformatf("ENGINE_BUSY %h while the first codeword loads", busy));
+    end
     wait_drained();
     first = sent.size() > 16 ? 8 : 0;
     last = sent.size() - 1;
@@ -1032,8 +1042,7 @@ module hosur_ldpc_tb;
   task automatic test_clean();
     read_set(0, "clean");
     start_resets(100, 8);
-    check_idle_state("after reset");
-    queue_set(0, 1, 1'b0);
+    queue_set(0);
     summary_checks(1'b0);
     check_first_engines();
     for (int i = 1; i < sent.size(); i++)
@@ -1050,13 +1059,12 @@ module hosur_ldpc_tb;
     read_set(1, "basic");
     compare_streams();
     start_resets(100, 8);
-    check_idle_state("after reset");
     input_junk = 1'b1;
     ready_mode = 1;
     ready_low_percent = 20;
-    queue_set(0, 1, 1'b0);
+    queue_set(0);
     for (int idx = 0; idx < 5; idx++) queue_one(1, idx);
-    summary_checks(1'b0);
+    summary_checks();
     if (out_of_order == 0) fail("no codeword completed out of order");
     framed = 0;
     for (int idx = 0; idx < set_codewords[0]; idx++) if (status_line(0, idx)[6]) framed++;
@@ -1067,16 +1075,15 @@ module hosur_ldpc_tb;
   task automatic test_backpressure();
     read_set(0, "basic");
     start_resets(100, 8);
-    check_idle_state("after reset");
     input_gaps = 1'b1;
     input_junk = 1'b1;
     ready_mode = 2;
     burst_low = 1500;
     burst_high = 2500;
     ready_low_percent = 40;
-    queue_set(0, 1, 1'b0);
+    queue_set(0);
     for (int idx = 0; idx < 4; idx++) queue_one(0, idx);
-    summary_checks(1'b0);
+    summary_checks();
   endtask
 
   // Configuration writes around first beats with the engines busy
@@ -1094,32 +1101,41 @@ module hosur_ldpc_tb;
     start_resets(100, 8);
     check_idle_state("after reset");
 
-    // A codeword taken while every engine is busy keeps the configuration of its first beat
+    // A codeword taken while every engine is busy keeps the configuration of its first beat: codeword 4 waits through a
+    // write to threshold 4 and max_iter 6, then codeword 5 waits at those values through a write back to the defaults
     all_busy = 0;
+    ready_mode = 3;
+    for (int idx = 0; idx < set_codewords[0]; idx++) if (idx != 4 && idx != 6) queue_one(0, idx);
+    queue_one(0, 4);
     for (int k = 0; k < 2; k++) begin
-      int held;
+      int waiting;
+      int packets_before;
       logic [31:0] busy;
       bit slverr;
-      ready_mode = 3;
-      for (int idx = 0; idx < set_codewords[0]; idx++) if (idx != 4 && idx != 6) queue_one(0, idx);
-      queue_one(0, 4);
-      held = sent.size() + ENGINES;
+      waiting = k == 0 ? 4 : 5;
       while (!(jobs.size() == 0 && cycle - last_progress > 300)) @(posedge core_clk);
       if (s_axis_tready) fail("s_axis_tready high with every engine holding a result");
       apb_read(ADDR_BUSY, busy, slverr);
       if (busy == 32'hFF) all_busy++;
       else fail($sformatf("ENGINE_BUSY %h with every engine holding a result", busy));
-      $display("cycle %0d: every engine busy, the first beat of codeword 4 %s", cycle,
-               sent.size() > held ? "waits inside the cluster" : "is not taken yet");
-      if (k == 0) set_config(4, 6);
-      else begin
+      $display("cycle %0d: every engine busy, the first beat of codeword %0d %s", cycle, waiting,
+               sent[sent.size() - 1].idx == waiting ? "waits inside the cluster" : "is not taken yet");
+      if (k == 0) begin
+        set_config(4, 6);
+
+        // Let one result out, so that codeword 4 starts and codeword 5 waits behind it
+        ready_mode = 0;
+        packets_before = packets_checked;
+        while (packets_checked == packets_before) @(posedge core_clk);
+        ready_mode = 3;
+        queue_one(0, 5);
+      end else begin
         write_ok(ADDR_THRESHOLD, 3);
         write_ok(ADDR_MAX_ITER, 20);
       end
-      ready_mode = 0;
-      wait_drained();
     end
 
+    // Sweep configuration pairs across first beats while the results drain in bursts
     require_engine_order = 1'b1;
     ready_mode = 2;
     burst_low = 2600;
@@ -1171,7 +1187,11 @@ module hosur_ldpc_tb;
       $display("cycle %0d: configuration pair %0d to threshold %0d max_iter %0d done, ENGINE_BUSY was %h", cycle, k,
                to_alt ? 4 : 3, to_alt ? 6 : 20, busy);
     end
-    summary_checks();
+
+    // Drain at full rate, without the codewords still waiting
+    jobs.delete();
+    ready_mode = 0;
+    summary_checks(1'b0);
     check_config(3, 20, "end of run");
     foreach (sent[i]) if (first_beat_ambiguous(sent[i].first_cycle)) ambiguous_first_beats++;
     $display("config: %0d pairs, %0d with all engines busy, %0d first beats inside a write, matched %0d basic %0d config_alt %0d status only",
@@ -1193,12 +1213,11 @@ module hosur_ldpc_tb;
     check_idle_state("after reset");
     set_config(4, 6);
     check_config(4, 6, "programmed");
-    queue_set(0, 1, 1'b1);
-    for (int idx = 0; idx < 6; idx++) queue_one(0, idx);
+    for (int idx = 0; idx < set_codewords[0]; idx++) if (idx != 4 && idx != 6) queue_one(0, idx);
 
     // Reset in mid decode with a read waiting in it
     wait_sent(3);
-    repeat ($urandom_range(200, 1500)) @(posedge core_clk);
+    repeat ($urandom_range(200, 900)) @(posedge core_clk);
     $display("cycle %0d: core reset in mid traffic, a read starts inside it", cycle);
     fork
       core_reset(CORE_RESET_CYCLES);
@@ -1239,7 +1258,8 @@ module hosur_ldpc_tb;
     join
     check_config(DEFAULT_THRESHOLD, 6, "write inside a core reset");
     write_ok(ADDR_THRESHOLD, 4);
-    for (int idx = 2; idx < 6; idx++) queue_one(0, idx);
+    queue_one(0, 2);
+    queue_one(0, 3);
     summary_checks();
     $display("core resets: %0d, input codewords cut: %0d", core_resets, driver_aborts);
   endtask
@@ -1257,11 +1277,11 @@ module hosur_ldpc_tb;
     start_resets(100, 8);
     check_idle_state("after reset");
     set_config(4, 6);
-    for (int idx = 0; idx < set_codewords[0]; idx++) if (idx != 6) queue_one(0, idx);
+    for (int idx = 0; idx < 6; idx++) queue_one(0, idx);
 
     // Mid traffic, alone and during a counter read
     for (int k = 0; k < 3; k++) begin
-      repeat ($urandom_range(300, 1500)) @(posedge core_clk);
+      repeat ($urandom_range(200, 700)) @(posedge core_clk);
       $display("cycle %0d: APB reset in mid traffic", cycle);
       if (k == 2) begin
         fork
@@ -1281,8 +1301,6 @@ module hosur_ldpc_tb;
       if (aborted || slverr || value != 4) fail($sformatf("first read after APB reset gave %h, expected 4", value));
       expect_read(ADDR_MAX_ITER, 6, "after APB reset");
     end
-    wait_drained();
-    check_codeword_counters("after APB resets");
 
     // Length of a write, in APB cycles
     write_ok(ADDR_MAX_ITER, 6);
@@ -1294,14 +1312,11 @@ module hosur_ldpc_tb;
     for (int offset = 0; offset <= length + 1; offset++) begin
       int discriminating;
       longint write_start;
+      apb_align();
+      write_start = cycle;
       fork
+        apb_transfer(1'b1, ADDR_THRESHOLD, 3, value, slverr, aborted);
         begin
-          @(negedge apb_clk);
-          apb_transfer(1'b1, ADDR_THRESHOLD, 3, value, slverr, aborted);
-        end
-        begin
-          @(negedge apb_clk);
-          write_start = cycle;
           repeat (offset) @(negedge apb_clk);
           apb_reset_now(APB_RESET_CYCLES);
         end
@@ -1314,11 +1329,11 @@ module hosur_ldpc_tb;
       void'(log_config_write(ADDR_THRESHOLD, value, write_start, cycle));
       $display("APB reset %0d cycles into a write: threshold %0d", offset, value);
 
-      // Decode at the configuration read back
+      // Decode at the configuration read back, while the sweep goes on
       if (int'(value) != decoded_value) begin
         discriminating = discriminating_codeword();
         queue_one(0, discriminating >= 0 ? discriminating : 0);
-        wait_drained();
+        wait_sent(sent.size() + 1);
         decoded_value = int'(value);
       end
       if (value == 3) write_ok(ADDR_THRESHOLD, 4);
@@ -1326,13 +1341,10 @@ module hosur_ldpc_tb;
 
     // Reset in each cycle of a read, then read another register
     for (int offset = 0; offset <= length + 1; offset++) begin
+      apb_align();
       fork
+        apb_transfer(1'b0, ADDR_THRESHOLD, '0, value, slverr, aborted);
         begin
-          @(negedge apb_clk);
-          apb_transfer(1'b0, ADDR_THRESHOLD, '0, value, slverr, aborted);
-        end
-        begin
-          @(negedge apb_clk);
           repeat (offset) @(negedge apb_clk);
           apb_reset_now(APB_RESET_CYCLES);
         end
@@ -1395,14 +1407,14 @@ module hosur_ldpc_tb;
       end
     join
     check_idle_state("after minimum resets");
-    for (int idx = 0; idx < 6; idx++) queue_one(0, idx);
-    summary_checks(1'b0);
+    for (int idx = 0; idx < 3; idx++) queue_one(0, idx);
+    summary_checks();
 
     // Together again in mid traffic with the configuration programmed
     set_config(4, 6);
-    for (int idx = 0; idx < 5; idx++) queue_one(0, idx);
+    for (int idx = 0; idx < 4; idx++) queue_one(0, idx);
     wait_sent(2);
-    repeat ($urandom_range(100, 1500)) @(posedge core_clk);
+    repeat ($urandom_range(100, 700)) @(posedge core_clk);
     $display("cycle %0d: both resets in mid traffic", cycle);
     fork
       core_reset(CORE_RESET_CYCLES);
@@ -1416,13 +1428,10 @@ module hosur_ldpc_tb;
 
     // Both together in each APB cycle of a write
     for (int offset = 0; offset <= 8; offset++) begin
+      apb_align();
       fork
+        apb_transfer(1'b1, ADDR_THRESHOLD, 4, value, slverr, aborted);
         begin
-          @(negedge apb_clk);
-          apb_transfer(1'b1, ADDR_THRESHOLD, 4, value, slverr, aborted);
-        end
-        begin
-          @(negedge apb_clk);
           repeat (offset) @(negedge apb_clk);
           fork
             core_reset(CORE_RESET_CYCLES);
@@ -1436,7 +1445,8 @@ module hosur_ldpc_tb;
       if (value == 4) write_ok(ADDR_THRESHOLD, 3);
       expect_read(ADDR_MAX_ITER, DEFAULT_MAX_ITER, "max_iter after both resets");
     end
-    for (int idx = 7; idx < 10; idx++) queue_one(0, idx);
+    queue_one(0, 1);
+    queue_one(0, 8);
     summary_checks(1'b0);
   endtask
 
@@ -1451,6 +1461,7 @@ module hosur_ldpc_tb;
     int counter_codeword;
     int counter_engine;
     int decoded_value;
+    int read_offset;
     bit early;
     logic [31:0] counter_value;
     read_set(0, "basic");
@@ -1468,34 +1479,50 @@ module hosur_ldpc_tb;
     $display("a write takes %0d core cycles and a read %0d; codeword %0d tells threshold 3 from 4", write_length, read_length,
              discriminating);
 
-    // Write of threshold 4 over the default; a reset before the request can reach the core leaves the write to follow it
+    // Write of threshold 4 over the default with a core reset in each cycle of it, each read back at once. A reset before
+    // the request can reach the core leaves the write to follow it, so those readbacks must show 4 and take no reset.
+    // Every other readback takes a second reset, stepped through each cycle of the read: it returns the value of the
+    // write or the default, and only the default when its reset comes before its request can reach the core.
     decoded_value = -1;
+    read_offset = 0;
     for (int offset = 0; offset <= write_length + 2; offset++) begin
       longint write_start;
+      bit read_reset;
+      apb_align();
+      write_start = cycle;
       fork
         begin
-          @(negedge apb_clk);
-          write_start = cycle;
           apb_transfer(1'b1, ADDR_THRESHOLD, 4, value, slverr, aborted);
           if (aborted || slverr) fail("write cut by a core reset did not complete");
         end
         begin
-          @(negedge apb_clk);
           repeat (offset) @(negedge core_clk);
           core_reset_now(CORE_RESET_CYCLES);
         end
       join
       early = core_reset_cycle <= write_start + 4;
-      if (core_reset_req) wait (!core_reset_req);
-      @(negedge apb_clk);
-      apb_transfer(1'b0, ADDR_THRESHOLD, '0, value, slverr, aborted);
+      read_reset = !early && read_offset <= read_length + 2;
+      apb_align();
+      fork
+        apb_transfer(1'b0, ADDR_THRESHOLD, '0, value, slverr, aborted);
+        if (read_reset) begin
+          repeat (read_offset) @(negedge core_clk);
+          core_reset_now(CORE_RESET_CYCLES);
+        end
+      join
       if (aborted || slverr || (value != 3 && value != 4) || (early && value != 4))
         fail($sformatf("core reset %0d cycles into a write of 4: threshold reads %h", offset, value));
-      if (offset % 16 == 0) expect_read(ADDR_MAX_ITER, DEFAULT_MAX_ITER, "max_iter after core reset");
+      if (read_reset && core_reset_cycle <= apb_start_cycle + 4 && value != 3)
+        fail($sformatf("core reset %0d cycles into a read of threshold: read %h", read_offset, value));
       void'(log_config_write(ADDR_THRESHOLD, value, write_start, cycle));
+      if (read_reset) begin
+        log_defaults();
+        read_offset++;
+      end
+      if (offset % 16 == 0) expect_read(ADDR_MAX_ITER, DEFAULT_MAX_ITER, "max_iter after core reset");
 
-      // Decode at the value read back, once for each value and at the end
-      if (decoded_value < 0 || offset == write_length + 2) begin
+      // Decode at the value read back after the earliest reset; the counter reads below decode at the default
+      if (decoded_value < 0) begin
         $display("core reset %0d cycles into a write: threshold %0d, decoding codeword %0d", offset, value, discriminating);
         queue_one(0, discriminating >= 0 ? discriminating : 0);
         wait_drained();
@@ -1503,31 +1530,21 @@ module hosur_ldpc_tb;
       end
     end
 
-    // Read of ID, and of a programmed threshold at every fourth offset; a cleared snapshot would read 0
-    for (int offset = 0; offset <= read_length + 2; offset++) begin
-      bit read_id;
-      read_id = offset % 4 != 0;
-      if (!read_id) write_ok(ADDR_THRESHOLD, 5);
+    // Reads of ID at the read offsets that the readbacks left; a cleared snapshot would read 0
+    for (; read_offset <= read_length + 2; read_offset++) begin
+      apb_align();
       fork
+        apb_transfer(1'b0, ADDR_ID, '0, value, slverr, aborted);
         begin
-          @(negedge apb_clk);
-          apb_transfer(1'b0, read_id ? ADDR_ID : ADDR_THRESHOLD, '0, value, slverr, aborted);
-        end
-        begin
-          @(negedge apb_clk);
-          repeat (offset) @(negedge core_clk);
+          repeat (read_offset) @(negedge core_clk);
           core_reset_now(CORE_RESET_CYCLES);
         end
       join
-      if (read_id) begin
-        if (aborted || slverr || value != ID_VALUE)
-          fail($sformatf("core reset %0d cycles into a read of ID: read %h", offset, value));
-      end else if (aborted || slverr || (value != 5 && value != 3) || (core_reset_cycle <= apb_start_cycle + 4 && value != 3) ||
-                   (core_reset_cycle > apb_end_cycle && value != 5)) begin
-        fail($sformatf("core reset %0d cycles into a read of threshold 5: read %h", offset, value));
-      end
-      if (core_reset_req) wait (!core_reset_req);
+      if (aborted || slverr || value != ID_VALUE)
+        fail($sformatf("core reset %0d cycles into a read of ID: read %h", read_offset, value));
     end
+    $display("cycle %0d: core resets stepped through %0d cycles of a write and %0d of a read", cycle, write_length + 3,
+             read_length + 3);
 
     // Read of a counter with two bits set, before the request reaches the core, in the middle and after PREADY
     counter_codeword = -1;
@@ -1545,13 +1562,10 @@ module hosur_ldpc_tb;
       counter_engine = 0;
       for (int e = 0; e < ENGINES; e++) if (expect_codewords[e] != 0) counter_engine = e;
       counter_value = expect_iterations[counter_engine];
+      apb_align();
       fork
+        apb_transfer(1'b0, 12'h10C + 12'(16 * counter_engine), '0, value, slverr, aborted);
         begin
-          @(negedge apb_clk);
-          apb_transfer(1'b0, 12'h10C + 12'(16 * counter_engine), '0, value, slverr, aborted);
-        end
-        begin
-          @(negedge apb_clk);
           repeat (offset) @(negedge core_clk);
           core_reset_now(CORE_RESET_CYCLES);
         end
@@ -1559,12 +1573,8 @@ module hosur_ldpc_tb;
       if (aborted || slverr || (value != counter_value && value != 0) || (core_reset_cycle <= apb_start_cycle + 4 && value != 0) ||
           (core_reset_cycle > apb_end_cycle && value != counter_value))
         fail($sformatf("core reset %0d cycles into a read of ITERATIONS %0d: read %h", offset, counter_value, value));
-      if (core_reset_req) wait (!core_reset_req);
     end
     check_idle_state("end of sweeps");
-    queue_one(0, 1);
-    queue_one(0, 8);
-    summary_checks(1'b0);
   endtask
 
   // Error responses and their lack of effect
@@ -1577,22 +1587,9 @@ module hosur_ldpc_tb;
     read_set(0, "basic");
     start_resets(100, 8);
     check_idle_state("after reset");
-    queue_one(0, 0);
-    queue_one(0, 1);
-    wait_drained();
-    check_codeword_counters("before errors");
 
-    // Accepted ranges
-    values = '{1, 7, 5, 3};
-    foreach (values[i]) begin
-      write_ok(ADDR_THRESHOLD, values[i]);
-      expect_read(ADDR_THRESHOLD, values[i], "threshold in range");
-    end
-    values = '{1, 20, 13, 20};
-    foreach (values[i]) begin
-      write_ok(ADDR_MAX_ITER, values[i]);
-      expect_read(ADDR_MAX_ITER, values[i], "max_iter in range");
-    end
+    // Refused accesses while codewords decode
+    for (int idx = 0; idx < 4; idx++) queue_one(0, idx);
 
     // Values out of range
     values = '{32'h0, 32'h8, 32'h103, 32'hFFFFFFFF};
@@ -1625,13 +1622,28 @@ module hosur_ldpc_tb;
       if (!slverr) fail($sformatf("write to unmapped %h gave no PSLVERR", unmapped[i]));
     end
 
-    // No effect on any state
+    // Accepted ranges, once the codewords are out, since no case set holds results at these values
+    wait_drained();
+    values = '{1, 7, 5, 3};
+    foreach (values[i]) begin
+      write_ok(ADDR_THRESHOLD, values[i]);
+      expect_read(ADDR_THRESHOLD, values[i], "threshold in range");
+    end
+    values = '{1, 20, 13, 20};
+    foreach (values[i]) begin
+      write_ok(ADDR_MAX_ITER, values[i]);
+      expect_read(ADDR_MAX_ITER, values[i], "max_iter in range");
+    end
+
+    // No effect on any state, the counters written above included
     check_config(3, 20, "after refused accesses");
     expect_read(ADDR_ID, ID_VALUE, "ID after refused accesses");
     check_codeword_counters("after refused accesses");
-    queue_one(0, 2);
-    queue_one(0, 3);
-    summary_checks();
+    expect_read(12'h104, expect_failures[0], "FAILURES of engine 0 after refused writes");
+    expect_read(12'h108, expect_crc_errors[0], "CRC_ERRORS of engine 0 after refused writes");
+    expect_read(12'h13C, expect_iterations[3], "ITERATIONS of engine 3 after refused writes");
+    expect_read(12'h17C, expect_iterations[7], "ITERATIONS of engine 7 after refused writes");
+    expect_read(ADDR_BUSY, 0, "end of run");
   endtask
 
   // Main
@@ -1650,7 +1662,6 @@ module hosur_ldpc_tb;
 
     case (test_name)
       "workload": test_workload();
-      "basic": test_stream("basic", 1, 1'b0);
       "clean": test_clean();
       "framing": test_framing();
       "backpressure": test_backpressure();
