@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-engine synth-top place-engine place-top abstract-engine \
+.PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
         early early-engine early-top bench bench-engine bench-top check check-cells \
         equiv equiv-engine equiv-top \
         ci signoff signoff-engine signoff-top FORCE
@@ -143,8 +143,27 @@ check: check-cells check-floorplan
 check-cells: $(ENGINE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/check_cells.py $(ENGINE_NETLIST) $(TOP_NETLIST)
 
+# Reference model: the code table's rules, its self-test and the committed cases
+model:
+	python3 -m model check
+	python3 -m model selftest
+	python3 -m model cases --check
+
+# Hit counts of the RTL's covers in both benches
+covers:
+	python3 tb/covers.py
+
+# Mutants of the RTL against the benches, at each level
+mutants: mutants-engine mutants-top
+
+mutants-engine:
+	signoff run signoff/$(ENGINE_LEVEL).toml -j $(THREADS) --only mutants --out $(BUILD_DIR)/signoff/$(ENGINE_LEVEL).mutants
+
+mutants-top:
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only mutants --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).mutants
+
 # Every step of CI, reported one by one, and failed if any failed
-CI_STEPS ?= bench synth place-engine abstract-engine place-top early-engine early-top check equiv
+CI_STEPS ?= model bench covers synth place-engine abstract-engine place-top early-engine early-top check equiv mutants
 
 ci:
 	@failed=0; \
