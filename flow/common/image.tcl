@@ -7,4 +7,8 @@ foreach lef [concat [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] $::
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1200 $::env(IMAGE_PNG)
+set width 1200
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_PNG)

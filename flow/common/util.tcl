@@ -271,10 +271,36 @@ proc report_placed_timing {dir} {
   puts "flow: worst paths in $dir/setup_paths.rpt"
 }
 
+# Setup at the slow corner and hold at the fast one, on propagated clocks
+proc report_stage_timing {dir} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  puts [format "figure setup_worst_slack_ps %.1f" $setup]
+  puts [format "figure setup_tns_ps %.1f" $setup_total]
+  puts [format "figure hold_worst_slack_ps %.1f" $hold]
+  puts [format "figure hold_tns_ps %.1f" $hold_total]
+  report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout capacitance slew} \
+    -format full_clock_expanded > $dir/setup_paths.rpt
+  report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -format end > $dir/setup_ends.rpt
+  report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout capacitance slew} \
+    -format full_clock_expanded > $dir/hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/design_rules.rpt
+  puts "flow: worst paths in $dir/setup_paths.rpt and $dir/hold_paths.rpt"
+}
+
 # Sum the overflow of the global route's congestion report
 proc report_routing_estimate {report} {
   set edges 0
   set overflow 0
+  if {![file exists $report]} {
+    puts "flow: no congested edge, $report not written"
+    puts "figure route_overflow_edges 0"
+    puts "figure route_overflow_tracks 0"
+    return 0
+  }
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {[regexp {congestion:([0-9]+)} $line -> amount]} {
@@ -285,6 +311,7 @@ proc report_routing_estimate {report} {
   close $file
   puts "figure route_overflow_edges $edges"
   puts "figure route_overflow_tracks $overflow"
+  return $overflow
 }
 
 # Take a box out of the placement rows that lie within its height

@@ -57,5 +57,6 @@ estimate_parasitics -placement
 report_placed_timing $place_dir
 report_density
 
+file delete -force $place_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $place_dir/congestion.rpt
 report_routing_estimate $place_dir/congestion.rpt

@@ -41,5 +41,6 @@ report_placed_timing $place_dir
 report_density
 
 # Estimate routing with the band blocked
+file delete $place_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $place_dir/congestion.rpt
 report_routing_estimate $place_dir/congestion.rpt
