@@ -1,0 +1,38 @@
+Runs
+====
+
+Every layout or synthesis run that decided something is listed here, with the
+commit of the RTL and scripts it ran on. Stage names follow the make targets.
+Slack is setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
+the SRAM macros and 21 ps of uncertainty, on ideal clocks until the clock tree
+exists. Hold is read from the same placed database with ideal clocks, so it is
+only an early sign of the hold work left for the clock tree stage. Overflow is
+the global-route estimate against capacity derated by 25%. No run has reached
+detailed routing, so no DRC count exists yet.
+
+====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
+Run   Level        Commit    Stage      WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Die (um2)    Record
+====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
+S1    ldpc_engine  db32707   synthesis  -132.7    n/a       n/a       n/a         n/a    n/a          s1_
+P1    ldpc_engine  db32707   placement  -47.3     -4,158    n/a       n/a         n/a    43,291       p1_
+S2    ldpc_engine  37e9b59   synthesis  -81.0     n/a       n/a       n/a         n/a    n/a          p2_
+P2    ldpc_engine  37e9b59   placement  +14.4     0         -10.8     5 edges     n/a    43,291       p2_
+T1    hosur_ldpc   db32707   placement  -1,500    n/a       n/a       n/a         n/a    407,200      t1_
+P3    hosur_ldpc   dbc8bc6   placement  +7.8      0         -10.0     3,636 edges n/a    407,200      p3_
+====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
+
+.. _s1: s1_engine_synthesis.rst
+.. _p1: p1_engine_placement.rst
+.. _p2: p2_engine_placement.rst
+.. _t1: t1_top_placement.rst
+.. _p3: p3_top_placement.rst
+
+The synthesis slack is the raw figure before the layout buffers long nets; the
+synthesis tool's own layout estimate met the period in both S1 and S2.
+
+The placement in CI on commit 43b0d56 and later gives the engine +15.8 ps and
+the top -113.9 ps (TNS -768 ps), the top missing on the 32-bit counter adders
+of engine_counters (``select_failures`` to ``update_failures[31]``, about 20
+levels). A trial route of the engine (picture ldpc_engine_route_trial.png)
+reached zero router DRC with +20.9 ps setup and +1.5 ps hold extracted; its
+flow changes are not yet in the repository.
