@@ -49,3 +49,19 @@ reason = "the scan chains are stitched after synthesis, and scan_out is tied to 
 [power]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Unreachable code
+[[coverage.exclude]]
+module = "apb_regs"
+text = ["default: begin"]
+reason = "the state register holds one of five codes from reset on, and no input leads to the three unused ones"
+
+[[coverage.exclude]]
+module = "cdc_handshake"
+text = ["default: begin"]
+reason = "each side's state register holds one of three codes from reset on, and no input leads to the unused fourth"
+
+[[coverage.exclude]]
+module = "engine_ctrl"
+text = ["if (rows_sampled == 1 && rows_pending == 1"]
+reason = "the function serves only the separation assertion, and its true arm is a failure of that assertion"

@@ -255,6 +255,7 @@ module hosur_ldpc_tb;
   int packets_checked = 0;
   int out_of_order = 0;
   int max_seq_done = -1;
+  int done_order [$];
   int iteration_sum = 0;
   int iteration_peak = 0;
   int matched_slot_count [2];
@@ -276,14 +277,16 @@ module hosur_ldpc_tb;
 
   real core_period_ns = 0.709;
   real apb_period_ns = 10.0;
+  int core_slow_ps = 0;
 
+  // Core clock at the period of the run, or at core_slow_ps while a test sets it
   initial begin
     int period_ps;
     int high_ps;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.709;
-    period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
-    high_ps = period_ps / 2;
     forever begin
+      period_ps = core_slow_ps > 0 ? core_slow_ps : $rtoi(core_period_ns * 1000.0 + 0.5);
+      high_ps = period_ps / 2;
       #((period_ps - high_ps) / 1000.0) core_clk = 1'b1;
       #(high_ps / 1000.0) core_clk = 1'b0;
     end
@@ -411,10 +414,13 @@ module hosur_ldpc_tb;
     apb_end_cycle = cycle;
     @(negedge apb_clk);
     apb_free_time = $realtime;
+
+    // Leave the bus showing a legal configuration write at times, which must take no effect without PSEL
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'($urandom);
-    apb_paddr = 12'($urandom);
+    apb_paddr = $urandom_range(0, 1) ? ($urandom_range(0, 1) ? ADDR_THRESHOLD : ADDR_MAX_ITER) : 12'($urandom);
+    apb_pwdata = 32'($urandom_range(1, 7));
     apb_transfers++;
     if (!aborted && slverr && rdata != 0) fail($sformatf("PSLVERR access to %h returned data %h", address, rdata));
   endtask
@@ -816,6 +822,7 @@ module hosur_ldpc_tb;
     if (require_engine_order && sent[found].seq < last_seq_of_engine[engine])
       fail($sformatf("engine %0d returned codeword %0d after codeword %0d", engine, sent[found].seq, last_seq_of_engine[engine]));
     last_seq_of_engine[engine] = sent[found].seq;
+    done_order.push_back(sent[found].seq);
     if (sent[found].seq < max_seq_done) out_of_order++;
     else max_seq_done = sent[found].seq;
 
@@ -1102,10 +1109,12 @@ module hosur_ldpc_tb;
     check_idle_state("after reset");
 
     // A codeword taken while every engine is busy keeps the configuration of its first beat: codeword 4 waits through a
-    // write to threshold 4 and max_iter 6, then codeword 5 waits at those values through a write back to the defaults
+    // write to threshold 4 and max_iter 6, then codeword 5 waits at those values through a write back to the defaults.
+    // Engine 7 takes codeword 6, which runs to the iteration limit, and so stops with words still in flight.
     all_busy = 0;
     ready_mode = 3;
-    for (int idx = 0; idx < set_codewords[0]; idx++) if (idx != 4 && idx != 6) queue_one(0, idx);
+    for (int idx = 0; idx < set_codewords[0]; idx++) if (idx != 4 && idx != 6 && idx != 9) queue_one(0, idx);
+    queue_one(0, 6);
     queue_one(0, 4);
     for (int k = 0; k < 2; k++) begin
       int waiting;
@@ -1588,8 +1597,12 @@ module hosur_ldpc_tb;
     start_resets(100, 8);
     check_idle_state("after reset");
 
-    // Refused accesses while codewords decode
-    for (int idx = 0; idx < 4; idx++) queue_one(0, idx);
+    // Refused accesses while codewords decode. Engines 0 to 2 take codewords of five, four and three iterations and
+    // engine 3 an error-free one, which finishes first, alone, four engines after the one that the collector starts from.
+    queue_one(0, 3);
+    queue_one(0, 2);
+    queue_one(0, 8);
+    queue_one(0, 0);
 
     // Values out of range
     values = '{32'h0, 32'h8, 32'h103, 32'hFFFFFFFF};
@@ -1624,6 +1637,8 @@ module hosur_ldpc_tb;
 
     // Accepted ranges, once the codewords are out, since no case set holds results at these values
     wait_drained();
+    if (done_order.size() != 4 || done_order[0] != 3 || sent[3].engine != 3)
+      fail($sformatf("codewords completed in the order %p, so engine 3 was not left alone first", done_order));
     values = '{1, 7, 5, 3};
     foreach (values[i]) begin
       write_ok(ADDR_THRESHOLD, values[i]);
@@ -1644,6 +1659,19 @@ module hosur_ldpc_tb;
     expect_read(12'h13C, expect_iterations[3], "ITERATIONS of engine 3 after refused writes");
     expect_read(12'h17C, expect_iterations[7], "ITERATIONS of engine 7 after refused writes");
     expect_read(ADDR_BUSY, 0, "end of run");
+
+    // Accesses back to back with the core clock slower than the APB clock, so that each waits for the acknowledge of
+    // the one before to fall
+    core_slow_ps = 40000;
+    repeat (2) @(posedge core_clk);
+    values = '{5, 2, 7, 3};
+    foreach (values[i]) begin
+      write_ok(ADDR_THRESHOLD, values[i]);
+      expect_read(ADDR_THRESHOLD, values[i], "threshold with a slow core clock");
+      expect_read(ADDR_ID, ID_VALUE, "ID with a slow core clock");
+    end
+    core_slow_ps = 0;
+    repeat (2) @(posedge core_clk);
   endtask
 
   // Main
