@@ -12,7 +12,8 @@ COMMON_FLOW := $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 ENGINE_FLOW := $(COMMON_FLOW) flow/ldpc_engine/setup.tcl
 TOP_FLOW := $(COMMON_FLOW) flow/hosur_ldpc/setup.tcl
 
-.PHONY: engine-place engine-abstract top-place place pictures check-floorplan
+.PHONY: engine-place engine-cts engine-route engine-gds engine-views engine-abstract top-place place \
+        pictures check-floorplan
 
 # Engine stages
 $(ENGINE)/floorplan/ldpc_engine.odb: $(ENGINE)/synth/ldpc_engine.v constraints/ldpc_engine.sdc \
@@ -27,15 +28,72 @@ $(ENGINE)/place/ldpc_engine.odb: $(ENGINE)/power/ldpc_engine.odb flow/ldpc_engin
 
 $(ENGINE)/place/ldpc_engine.def: $(ENGINE)/place/ldpc_engine.odb
 
-# Write each corner's timing view in a session of its own
-$(ENGINE)/abstract/ldpc_engine_%.lib: $(ENGINE)/place/ldpc_engine.odb flow/ldpc_engine/abstract.tcl
-	$(call run_pnr,flow/ldpc_engine/abstract.tcl,$(ENGINE)/abstract/abstract_$*.log,CORNER=$*)
+# Clock tree, routing, GDS and hand-off views. Each stage reruns when the sha256 of its
+# inputs changes (write_stamp).
+ENGINE_STAGE_STAMPS := $(ENGINE)/stamps
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ENGINE_CORNERS := slow typ fast
+
+$(ENGINE_STAGE_STAMPS)/clock.sha256: $(ENGINE)/place/ldpc_engine.odb FORCE
+	$(call write_stamp,$< flow/ldpc_engine/clock.tcl $(ENGINE_FLOW) constraints/ldpc_engine.sdc,$(PNR_VERSION))
+
+$(ENGINE)/clock/ldpc_engine.odb: $(ENGINE_STAGE_STAMPS)/clock.sha256
+	$(call run_pnr,flow/ldpc_engine/clock.tcl,$(ENGINE)/clock/clock.log)
+
+$(ENGINE)/clock/ldpc_engine.def: $(ENGINE)/clock/ldpc_engine.odb
+
+# Skew and insertion delay of the tree, one corner a session
+$(ENGINE)/clock/clock_tree_%.txt: $(ENGINE)/clock/ldpc_engine.def scripts/clock_tree.tcl
+	CORNER=$* CLOCK_DEF=$< openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep "^figure\|^clock_tree" $@.log > $@
+	cat $@
+
+# The same on the routed wires
+$(ENGINE)/route/clock_tree_%.txt: $(ENGINE)/route/ldpc_engine.def $(ENGINE)/route/ldpc_engine.spef scripts/clock_tree.tcl
+	CORNER=$* CLOCK_DEF=$< CLOCK_SPEF=$(ENGINE)/route/ldpc_engine.spef openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit scripts/clock_tree.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep "^figure\|^clock_tree" $@.log > $@
+	cat $@
+
+$(ENGINE_STAGE_STAMPS)/route.sha256: $(ENGINE)/clock/ldpc_engine.odb FORCE
+	$(call write_stamp,$< flow/ldpc_engine/route.tcl $(ENGINE_FLOW) constraints/ldpc_engine.sdc,$(PNR_VERSION))
+
+$(ENGINE)/route/ldpc_engine.odb: $(ENGINE_STAGE_STAMPS)/route.sha256
+	$(call run_pnr,flow/ldpc_engine/route.tcl,$(ENGINE)/route/route.log)
+
+$(ENGINE)/route/ldpc_engine.def $(ENGINE)/route/ldpc_engine.v $(ENGINE)/route/ldpc_engine.spef: \
+  $(ENGINE)/route/ldpc_engine.odb
+
+# Merge the cells' layouts; the record memory has none and stays a black box
+ENGINE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+ENGINE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(ENGINE_STAGE_STAMPS)/gds.sha256: $(ENGINE)/route/ldpc_engine.def FORCE
+	$(call write_stamp,$< flow/common/gds.py,$(shell klayout -v 2>/dev/null))
+
+$(ENGINE)/route/ldpc_engine.gds: $(ENGINE_STAGE_STAMPS)/gds.sha256
+	klayout -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(ENGINE_LEFS)" \
+	  -rd def=$(ENGINE)/route/ldpc_engine.def -rd cells="$(ENGINE_CELL_GDS)" -rd top=ldpc_engine \
+	  -rd out=$@ -rd empty='fakeram7_.*' > $(ENGINE)/route/gds.log 2>&1 || { tail -20 $(ENGINE)/route/gds.log; rm -f $@; exit 1; }
+	grep "^gds:" $(ENGINE)/route/gds.log | tail -3
+
+# Write each corner's timing view in a session of its own, from the routed engine
+$(ENGINE_STAGE_STAMPS)/views.sha256: $(ENGINE)/route/ldpc_engine.odb FORCE
+	$(call write_stamp,$< $(ENGINE)/route/ldpc_engine.spef flow/ldpc_engine/abstract.tcl $(ENGINE_FLOW) \
+	  constraints/ldpc_engine.sdc,$(PNR_VERSION))
+
+$(ENGINE)/abstract/ldpc_engine_%.lib: $(ENGINE_STAGE_STAMPS)/views.sha256
+	$(call run_pnr,flow/ldpc_engine/abstract.tcl,$(ENGINE)/abstract/abstract_$*.log,CORNER=$* ABSTRACT_SOURCE=route)
 
 $(ENGINE)/abstract/ldpc_engine.lef: $(ENGINE)/abstract/ldpc_engine_slow.lib
 
-engine-place: $(ENGINE)/place/ldpc_engine.odb
-engine-abstract: $(ENGINE)/abstract/ldpc_engine.lef $(ENGINE)/abstract/ldpc_engine_fast.lib \
-                 $(ENGINE)/abstract/ldpc_engine_typ.lib
+engine-cts: $(ENGINE)/clock/ldpc_engine.odb $(foreach corner,slow fast,$(ENGINE)/clock/clock_tree_$(corner).txt)
+engine-route: $(ENGINE)/route/ldpc_engine.odb $(foreach corner,slow fast,$(ENGINE)/route/clock_tree_$(corner).txt)
+engine-gds: $(ENGINE)/route/ldpc_engine.gds
+engine-views: $(ENGINE)/abstract/ldpc_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/abstract/ldpc_engine_$(corner).lib)
+engine-abstract: engine-views
 
 # Cluster stages
 TOP_VIEWS := $(ENGINE)/abstract/ldpc_engine.lef $(ENGINE)/abstract/ldpc_engine_slow.lib \
@@ -65,7 +123,12 @@ $(TOP)/place/hosur_ldpc.png: $(TOP)/place/hosur_ldpc.def $(ENGINE)/abstract/ldpc
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(ENGINE)/abstract/ldpc_engine.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1
 
-pictures: $(ENGINE)/place/ldpc_engine.png $(TOP)/place/hosur_ldpc.png
+$(ENGINE)/route/ldpc_engine.png: $(ENGINE)/route/ldpc_engine.def flow/common/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=600 IMAGE_LEFS="$(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1
+	convert $@ -colors 64 PNG8:$@
+
+pictures: $(ENGINE)/place/ldpc_engine.png $(ENGINE)/route/ldpc_engine.png $(TOP)/place/hosur_ldpc.png
 
 # Floorplan and scan targets of both placed levels
 check-floorplan: $(ENGINE)/place/ldpc_engine.def $(TOP)/place/hosur_ldpc.def

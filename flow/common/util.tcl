@@ -7,11 +7,11 @@ proc env_or {name default} {
   return $default
 }
 
-# Run a tool hook by name when the hook file defines it
+# Run a tool hook by name when the hook file defines it; returns 1 if one ran
 proc run_hook {name} {
   set file [env_or PNR_HOOKS ""]
   if {$file eq ""} {
-    return
+    return 0
   }
   if {![info exists ::hooks_loaded]} {
     source $file
@@ -20,7 +20,9 @@ proc run_hook {name} {
   if {[info procs hook_$name] ne ""} {
     puts "flow: hook $name"
     hook_$name
+    return 1
   }
+  return 0
 }
 
 proc stage_dir {stage} {

@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] setup.tcl]
 set corner [env_or CORNER slow]
 set corners [dict create $corner [dict get $view_corners $corner]]
 read_design_views
-load_stage [env_or ABSTRACT_SOURCE place]
+set source_stage [env_or ABSTRACT_SOURCE place]
+load_stage $source_stage
 
 # Time the view without the driving cells, which the top supplies
 set view_dir [stage_dir abstract]
@@ -21,9 +22,19 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $target
+
+# Behind the tree, time the ports from it and read the routed wires
+if {$source_stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 read_parasitic_model
-estimate_parasitics -placement
+if {$source_stage eq "route"} {
+  set_propagated_clock [all_clocks]
+  read_spef [file join $build_dir route $design.spef]
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 puts "flow: wrote $view_dir/${design}_$corner.lib"
 

@@ -15,6 +15,10 @@ set memory_width 33.25
 set memory_height 84.0
 set memories_per_column 3
 
+# Memories stacked flush break M4's wide-metal spacing (0.072 um) between their obstructions,
+# so they stand two M4 tracks apart, which keeps their pins on the tracks. This adds one row.
+set memory_gap 0.096
+
 # Tree, hold and repair buffers grow the placed area by about 8%
 set repair_growth 0.08
 set tap_distance 25.0
@@ -24,7 +28,7 @@ set halo_y 2.0
 lassign [netlist_area] macro_area cell_area
 set scan_growth [scan_swap_growth]
 set placed_cells [expr {($cell_area + $scan_growth) * (1 + $repair_growth)}]
-set core_height [expr {[round_up [expr {$memories_per_column * $memory_height}] $row_height]}]
+set core_height [round_up [expr {$memories_per_column * $memory_height + ($memories_per_column - 1) * $memory_gap}] $row_height]
 set rows [expr {round($core_height / $row_height)}]
 set logic_width [expr {($macro_area + $placed_cells) / ($target_utilization * $core_height) - 2 * $memory_width}]
 set tap_area [expr {$rows * (ceil($logic_width / $tap_distance) + 4) * 0.108 * $row_height}]
@@ -51,7 +55,7 @@ set core_right [to_um [$core xMax]]
 set core_bottom [to_um [$core yMin]]
 foreach inst [macro_insts $memory] {
   lassign [memory_slot [$inst getName]] set bank
-  set y [expr {$core_bottom + $bank * $memory_height}]
+  set y [expr {$core_bottom + $bank * ($memory_height + $memory_gap)}]
   if {$set == 0} {
     place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   } else {

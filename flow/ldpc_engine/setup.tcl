@@ -35,6 +35,21 @@ proc read_constraints {} {
   run_hook constraints
 }
 
+# Extra hold asked at the memories' pins, on top of the constraints' uncertainty
+set hold_uncertainty 8
+set memory_hold_margin 15
+set hold_margin 5
+
+# Time the ports from the built tree, and price clock wires as M5, where the trunks run
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::memory_hold_margin}] \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::memory"] -filter "name == clk"]
+}
+
 source $flow_dir/common/scan.tcl
 
 # Set and bank of a record memory from the last two indices of its name
