@@ -91,6 +91,7 @@ dict for {inst gap} [channel_gaps $engines] {
   if {$gap > $channel + 1e-6} {
     lassign [$inst getLocation] ix iy
     set step [expr {[$inst getOrient] eq "MX" ? {0 -0.064} : {-0.048 0}}]
+    $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -orientation [$inst getOrient] \
       -location [list [expr {[to_um $ix] + [lindex $step 0]}] [expr {[to_um $iy] + [lindex $step 1]}]]
     $inst setPlacementStatus FIRM
