@@ -11,7 +11,7 @@ include flow/flow.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
-        early early-engine early-top bench bench-engine bench-top check check-cells \
+        early early-engine early-top bench bench-engine bench-top check check-cells check-route \
         equiv equiv-engine equiv-top \
         ci signoff signoff-engine signoff-top FORCE
 
@@ -115,7 +115,7 @@ early-top: $(TOP_NETLIST)
 	$(call run_early,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_PLACED))
 
 # Equivalence of the latest netlist of each level with the RTL; the flow may name a later one
-ENGINE_LAST_NETLIST ?= $(ENGINE_NETLIST)
+ENGINE_LAST_NETLIST ?= $(BUILD_DIR)/$(ENGINE_LEVEL)/route/$(ENGINE_LEVEL).v
 TOP_LAST_NETLIST ?= $(TOP_NETLIST)
 
 equiv: equiv-engine equiv-top
@@ -138,7 +138,13 @@ bench-top:
 	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).bench
 
 # Own checks
-check: check-cells check-floorplan
+check: check-cells check-floorplan check-route
+
+# Router violations and negative routed slack that signoff/pending does not list
+ROUTED_LEVELS ?= $(ENGINE_LEVEL)
+check-route: $(foreach level,$(ROUTED_LEVELS),$(BUILD_DIR)/$(level)/route/$(level).odb)
+	python3 scripts/check_route.py --selftest > /dev/null
+	python3 scripts/check_route.py $(foreach level,$(ROUTED_LEVELS),$(level)=$(BUILD_DIR)/$(level)/route/route.log)
 
 check-cells: $(ENGINE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/check_cells.py $(ENGINE_NETLIST) $(TOP_NETLIST)
@@ -162,9 +168,10 @@ mutants-engine:
 mutants-top:
 	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only mutants --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).mutants
 
-# Every step of CI, reported one by one, and failed if any failed
-# Mutants stay out until the engine bench catches 85% of them (25 of 30 caught now)
-CI_STEPS ?= model bench covers synth place-engine abstract-engine place-top early-engine early-top check equiv
+# Every step of CI, reported one by one, and failed if any failed. A mutants step that
+# ends open on a listed pending row passes.
+CI_STEPS ?= model bench covers mutants synth place-engine engine-route engine-gds engine-views place-top \
+            early-engine early-top check equiv
 
 ci:
 	@failed=0; \

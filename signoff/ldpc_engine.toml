@@ -3,7 +3,8 @@ design = "designs/ldpc_engine.json"
 
 [files]
 synth = "build/ldpc_engine/synth/ldpc_engine.v"
-def = "build/ldpc_engine/place/ldpc_engine.def"
+def = "build/ldpc_engine/route/ldpc_engine.def"
+gds = "build/ldpc_engine/route/ldpc_engine.gds"
 
 [[mode]]
 name = "func"
