@@ -8,6 +8,8 @@ TOP_LEVEL := hosur_ldpc
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
+include flow/sim_checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
@@ -138,7 +140,7 @@ bench-top:
 	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).bench
 
 # Own checks
-check: check-cells check-floorplan check-route
+check: check-cells check-floorplan check-route scan-shift-engine scan-shift-selftest xcheck xcheck-selftest
 
 # Router violations and negative routed slack that signoff/pending does not list
 ROUTED_LEVELS ?= $(ENGINE_LEVEL)

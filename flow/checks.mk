@@ -1,0 +1,55 @@
+# Own checks of the routed levels
+
+BUILD_DIR ?= build
+THREADS ?= 4
+CHECK_TIMEOUT ?= 1800
+
+ROUTED_ENGINE := $(BUILD_DIR)/ldpc_engine/route/ldpc_engine
+ROUTED_TOP := $(BUILD_DIR)/hosur_ldpc/route/hosur_ldpc
+ENGINE_ABSTRACT := $(BUILD_DIR)/ldpc_engine/abstract/ldpc_engine.lef
+FLAT_DIR := $(BUILD_DIR)/hosur_ldpc/flat
+FLAT_INPUTS := $(ROUTED_TOP).v $(ROUTED_TOP).spef $(ROUTED_ENGINE).v $(ROUTED_ENGINE).spef
+FLAT_RUNS := slow_func fast_func slow_shift fast_shift
+TARGET_INPUTS := $(ROUTED_ENGINE).def $(ROUTED_TOP).def $(ENGINE_ABSTRACT)
+
+.PHONY: flat-timing check-targets check-targets-selftest clock-slew
+
+# Stop with a plain message where a routed file is missing. Routed files that exist are
+# prerequisites, so that a stale route is made again first.
+require_files = for file in $(1); do test -f $$file || { echo "error: $$file is missing, route that level first"; exit 1; }; done
+
+# Flat timing of the top with every engine copy, one corner and mode a session
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).txt)
+
+$(FLAT_DIR)/timing_%.txt: scripts/flat_timing.tcl constraints/hosur_ldpc.sdc constraints/ldpc_engine.sdc \
+                          $(wildcard $(FLAT_INPUTS))
+	@$(call require_files,$(FLAT_INPUTS))
+	@mkdir -p $(@D)
+	@echo "flat-timing: $* on $(ROUTED_TOP) with its eight engines"
+	@start=$$(date +%s); \
+	  FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) FLAT_REPORT_DIR=$(FLAT_DIR)/$* \
+	  FLAT_TOP_NETLIST=$(ROUTED_TOP).v FLAT_TOP_SPEF=$(ROUTED_TOP).spef \
+	  FLAT_ENGINE_NETLIST=$(ROUTED_ENGINE).v FLAT_ENGINE_SPEF=$(ROUTED_ENGINE).spef \
+	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $@.log 2>&1; \
+	  status=$$?; \
+	  grep "^figure\|^flat_timing" $@.log > $@; \
+	  cat $@; \
+	  echo "flat-timing: $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit $$status; fi
+
+# Utilization, channels and SLVT share on the routed layouts
+check-targets: scripts/check_targets.py scripts/check_floorplan.py $(wildcard $(TARGET_INPUTS))
+	@$(call require_files,$(TARGET_INPUTS))
+	python3 scripts/check_targets.py --build $(BUILD_DIR)
+
+check-targets-selftest: scripts/check_targets.py $(wildcard $(TARGET_INPUTS))
+	@$(call require_files,$(TARGET_INPUTS))
+	@mkdir -p $(BUILD_DIR)/checks
+	python3 scripts/check_targets.py --build $(BUILD_DIR) --selftest --work $(BUILD_DIR)/checks
+
+# The constraints limit no clock-path slew, so there is nothing of this kind to measure.
+# Stop if such a limit appears, since the routed tree must then be measured against it.
+clock-slew:
+	@if grep -n -e "-clock_path" -e "set_max_transition" constraints/*.sdc; then \
+	  echo "error: the constraints limit slew, and no script measures the clock tree against it"; exit 1; fi
+	@echo "clock-slew: the constraints set no clock-path slew limit"

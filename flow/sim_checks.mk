@@ -1,0 +1,59 @@
+# Scan shift and reset checks by simulation
+
+SIM_SCRIPT ?= tools/sim.sh
+CHECK_ENV = SIM=$(SIM) THREADS=$(THREADS)
+CHECK_DIR ?= $(BUILD_DIR)
+ENGINE_ROUTED := $(BUILD_DIR)/$(ENGINE_LEVEL)/route/$(ENGINE_LEVEL).v
+TOP_ROUTED := $(BUILD_DIR)/$(TOP_LEVEL)/route/$(TOP_LEVEL).v
+
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-selftest \
+        xcheck xcheck-engine xcheck-top xcheck-engine-netlist xcheck-top-netlist xcheck-selftest
+
+# Stop with a plain message where a routed netlist is missing. Netlists that exist are
+# prerequisites, so that a stale route is made again first.
+require_netlists = for file in $(1); do test -f $$file || { echo "error: $$file is missing, route that level first"; exit 1; }; done
+
+# Shift a pattern through every chain of the routed netlists
+scan-shift: scan-shift-engine scan-shift-top
+
+scan-shift-engine: $(wildcard $(ENGINE_ROUTED))
+	@$(call require_netlists,$(ENGINE_ROUTED))
+	$(CHECK_ENV) python3 scripts/scan_shift.py $(ENGINE_LEVEL) $(ENGINE_ROUTED) --simulator $(SIM_SCRIPT) \
+	  --work $(CHECK_DIR)/$(ENGINE_LEVEL)/scan_shift
+
+scan-shift-top: $(wildcard $(TOP_ROUTED) $(ENGINE_ROUTED))
+	@$(call require_netlists,$(TOP_ROUTED) $(ENGINE_ROUTED))
+	$(CHECK_ENV) python3 scripts/scan_shift.py $(TOP_LEVEL) $(TOP_ROUTED) --engine $(ENGINE_ROUTED) \
+	  --simulator $(SIM_SCRIPT) --work $(CHECK_DIR)/$(TOP_LEVEL)/scan_shift
+
+# Check that swapped scan inputs and a flop out of scan mode fail, and an inverter passes
+scan-shift-selftest: $(wildcard $(ENGINE_ROUTED))
+	@$(call require_netlists,$(ENGINE_ROUTED))
+	$(CHECK_ENV) python3 scripts/scan_shift.py $(ENGINE_LEVEL) $(ENGINE_ROUTED) --selftest --simulator $(SIM_SCRIPT) \
+	  --work $(CHECK_DIR)/$(ENGINE_LEVEL)/scan_shift
+
+# Four-state reset at minimum length, on the RTL of both levels and the routed engine
+xcheck: xcheck-engine xcheck-top xcheck-engine-netlist
+
+xcheck-engine:
+	$(CHECK_ENV) python3 scripts/xcheck.py $(ENGINE_LEVEL) $(ENGINE_RTL) --simulator $(SIM_SCRIPT) \
+	  --work $(CHECK_DIR)/$(ENGINE_LEVEL)/xcheck/rtl
+
+xcheck-top:
+	$(CHECK_ENV) python3 scripts/xcheck.py $(TOP_LEVEL) $(TOP_RTL) --simulator $(SIM_SCRIPT) \
+	  --work $(CHECK_DIR)/$(TOP_LEVEL)/xcheck/rtl
+
+xcheck-engine-netlist: $(wildcard $(ENGINE_ROUTED))
+	@$(call require_netlists,$(ENGINE_ROUTED))
+	$(CHECK_ENV) python3 scripts/xcheck.py $(ENGINE_LEVEL) $(ENGINE_ROUTED) --netlist --simulator $(SIM_SCRIPT) \
+	  --work $(CHECK_DIR)/$(ENGINE_LEVEL)/xcheck/netlist
+
+xcheck-top-netlist: $(wildcard $(TOP_ROUTED) $(ENGINE_ROUTED))
+	@$(call require_netlists,$(TOP_ROUTED) $(ENGINE_ROUTED))
+	$(CHECK_ENV) python3 scripts/xcheck.py $(TOP_LEVEL) $(TOP_ROUTED) $(ENGINE_ROUTED) --netlist \
+	  --simulator $(SIM_SCRIPT) --work $(CHECK_DIR)/$(TOP_LEVEL)/xcheck/netlist
+
+# Check that the reset check fails on a copy of the RTL with one reset removed
+xcheck-selftest:
+	$(CHECK_ENV) python3 scripts/xcheck.py $(ENGINE_LEVEL) $(ENGINE_RTL) --selftest --simulator $(SIM_SCRIPT) \
+	  --work $(CHECK_DIR)/$(ENGINE_LEVEL)/xcheck
