@@ -19,7 +19,7 @@ S2    ldpc_engine  37e9b59   synthesis  -81.0     n/a       n/a       n/a       
 P2    ldpc_engine  37e9b59   placement  +14.4     0         -10.8     5 edges     n/a    43,291       p2_
 T1    hosur_ldpc   db32707   placement  -1,500    n/a       n/a       n/a         n/a    407,200      t1_
 P3    hosur_ldpc   dbc8bc6   placement  +7.8      0         -10.0     3,636 edges n/a    407,200      p3_
-P4    hosur_ldpc   c0930e8   placement  +24.3     0         n/a       3,649 edges n/a    406,705      p4_
+P4    hosur_ldpc   c0930e8   placement  +24.3     0         n/a       3,649 edges n/a    406,720      p4_
 ====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
