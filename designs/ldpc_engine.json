@@ -49,7 +49,9 @@
       "+set=clean +nolast",
       "+set=config_alt +ready=random +seed=3",
       "+set=basic +reset_mid +seed=6",
-      "+set=engine +reset_mid +gaps +seed=9 +verilator+rand+reset+2"
+      "+set=engine +reset_mid +gaps +seed=9 +verilator+rand+reset+2",
+      "+set=vote3 +reshape +ready=random +gaps +seed=7",
+      "+set=vote3_high +reshape +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,10 +5,11 @@ import random
 import sys
 from dataclasses import dataclass
 
+from . import gf64
 from .channel import pack_field, scramble_candidates, transmit, unpack_field
-from .code import Code, DATA_SYMBOLS
+from .code import Code, DATA_SYMBOLS, LANES
 from .collector import crc_check, engine_result_beats, engine_status_word, output_beats
-from .decoder import decode
+from .decoder import decode, unpack_record
 from .dispatcher import BEATS, input_beats, load
 from .encoder import SECTOR_BYTES, bytes_to_symbols, encode, make_payload
 
@@ -30,6 +31,7 @@ class Spec:
     beats: int = BEATS
     errors: tuple = ()
     duplicate_rate: float | None = None
+    shaped: bool = False
 
 
 @dataclass(frozen=True)
@@ -39,6 +41,7 @@ class CaseSet:
     max_iter: int
     tag_seed: int
     specs: tuple
+    backdoor: bool = False
 
 
 # define the sets
@@ -99,6 +102,16 @@ def engine_specs():
     )
 
 
+def vote3_specs():
+    return tuple(Spec(f"c0 wrong at {rate:.1%}, candidates shaped to score", 600 + index, rate, shaped=True)
+                 for index, rate in enumerate((0.02, 0.01, 0.02, 0.03, 0.02, 0.015, 0.025, 0.02)))
+
+
+def vote3_high_specs():
+    return tuple(Spec(f"c0 wrong at {rate:.1%}, candidates shaped to score", 700 + index, rate, shaped=True)
+                 for index, rate in enumerate((0.03, 0.04, 0.03)))
+
+
 SETS = {
     "basic": CaseSet("basic", 3, 20, 11, basic_specs()),
     "workload": CaseSet("workload", 3, 20, 12, workload_specs()),
@@ -106,7 +119,12 @@ SETS = {
     "framing": CaseSet("framing", 3, 20, 14, framing_specs()),
     "config_alt": CaseSet("config_alt", 4, 6, 11, basic_specs()),
     "engine": CaseSet("engine", 3, 20, 16, engine_specs()),
+    "vote3": CaseSet("vote3", 4, 8, 17, vote3_specs(), backdoor=True),
+    "vote3_high": CaseSet("vote3_high", 7, 12, 18, vote3_high_specs(), backdoor=True),
 }
+
+# fold events of the third vote table entry, counted per set that uses the backdoor
+THIRD_ENTRY_EVENTS = ("add2", "match2", "replace", "drop")
 
 
 # build one codeword
@@ -131,13 +149,48 @@ def placed_errors(rng, codeword, errors):
     return fields
 
 
-def build_stream(code, spec, tag):
+def shaped_fields(code, rng, codeword, error_rate, threshold, max_iter):
+    """Return channel fields for records that the testbench reshapes at load (see backdoor_record).
+
+    c0 is wrong at the error rate. The other two candidates of a symbol are picked at its first visit
+    with a nonzero sample, so that two of its offers, and sometimes all three, score."""
+    inverse_coefs = [tuple(gf64.INVERSE[coef] for coef in row) for row in code.variable_coefs]
+    fields = []
+    for symbol in codeword:
+        first = symbol ^ rng.randrange(1, 64) if rng.random() < error_rate else symbol
+        second, third = rng.sample([value for value in range(64) if value != first], 2)
+        fields.append(pack_field(((first, rng.randrange(16)), (second, rng.randrange(16)),
+                                  (third, rng.randrange(16)))))
+
+    # An offer is x ^ d with x = c0 ^ c1 ^ c2, so d = c0 ^ c1 offers c2, d = c0 ^ c2 offers c1 and
+    # d = c1 ^ c2 offers c0. Two different nonzero d of the samples become c0 ^ c1 and c0 ^ c2.
+    def shape(v, samples, field):
+        first = unpack_field(field)[0][0]
+        distances = [gf64.PRODUCT[inverse][value] for inverse, value in zip(inverse_coefs[v], samples)]
+        distinct = [value for value in dict.fromkeys(distances) if value]
+        if len(distinct) >= 2:
+            p, q = rng.sample(distinct, 2)
+        else:
+            p = distinct[0]
+            q = rng.choice([value for value in range(1, 64) if value != p])
+            if rng.random() < 0.5:
+                p, q = q, p
+        return pack_field(((first, rng.randrange(16)), (first ^ p, rng.randrange(16)),
+                           (first ^ q, rng.randrange(16))))
+
+    result = decode(code, fields, threshold, max_iter, backdoor=True, shape=shape)
+    return [unpack_record(record)[1] for record in result.records]
+
+
+def build_stream(code, spec, tag, case_set):
     """Return (codeword symbols, channel fields, input beats as (tuser, tlast, tdata))."""
     rng = random.Random(spec.seed)
     payload = make_payload(make_sector(rng, spec.sector), rng, spec.crc_good)
     codeword = encode(code, bytes_to_symbols(payload))
 
-    if spec.errors:
+    if spec.shaped:
+        fields = shaped_fields(code, rng, codeword, spec.error_rate, case_set.threshold, case_set.max_iter)
+    elif spec.errors:
         fields = placed_errors(rng, codeword, spec.errors)
     else:
         fields = transmit(rng, codeword, spec.error_rate, spec.absent_rate)
@@ -165,11 +218,12 @@ class Outcome:
     result: list
     status: int
     output: list
+    folds: dict
 
 
-def run_codeword(code, beats, threshold, max_iter, codeword=None, trace=False):
+def run_codeword(code, beats, threshold, max_iter, codeword=None, trace=False, backdoor=False):
     tag, fields, framing = load(beats)
-    result = decode(code, fields, threshold, max_iter, trace)
+    result = decode(code, fields, threshold, max_iter, trace, backdoor)
     data = result.symbols[:DATA_SYMBOLS]
     _, crc_error = crc_check(data)
     channel_errors = residual = -1
@@ -179,7 +233,7 @@ def run_codeword(code, beats, threshold, max_iter, codeword=None, trace=False):
     outcome = Outcome(tag, len(beats), channel_errors, result.iterations, result.syndrome_zero, crc_error,
                       framing, residual, engine_result_beats(data),
                       engine_status_word(tag, framing, result.syndrome_zero, result.iterations),
-                      output_beats(data, tag, result.iterations, result.syndrome_zero, framing))
+                      output_beats(data, tag, result.iterations, result.syndrome_zero, framing), result.folds)
     return outcome, result
 
 
@@ -192,8 +246,9 @@ def generate(code, case_set):
     stream = []
     outcomes = []
     for spec, tag in zip(case_set.specs, make_tags(case_set)):
-        codeword, _, beats = build_stream(code, spec, tag)
-        outcome, _ = run_codeword(code, beats, case_set.threshold, case_set.max_iter, codeword)
+        codeword, _, beats = build_stream(code, spec, tag, case_set)
+        outcome, _ = run_codeword(code, beats, case_set.threshold, case_set.max_iter, codeword,
+                                  backdoor=case_set.backdoor)
         stream.extend(beats)
         outcomes.append(outcome)
     return stream, outcomes
@@ -224,6 +279,16 @@ def render(case_set, stream, outcomes):
         lines.append(f"{index:>5}   {outcome.tag:04x} {outcome.beats:>5} {outcome.channel_errors:>9} "
                      f"{outcome.iterations:>10} {int(outcome.zero):>4} {int(outcome.crc_error):>9} "
                      f"{int(outcome.framing):>7} {outcome.residual_errors:>8}  {spec.note}")
+    if case_set.backdoor:
+        lines.append("")
+        lines.append("The testbench reshapes every record at load: the hard decision becomes c0 ^ c1 ^ c2 and, where "
+                     "r2 bit 0 is set, vote table entry 0 holds that symbol ^ 1 with a count of 1 or 2. The syndrome "
+                     "still starts from c0. Folds that use the third entry, per codeword:")
+        lines.append(f"{'index':>5} {'filled':>7} {'matched':>7} {'replaced':>8} {'dropped':>7}")
+        for index, outcome in enumerate(outcomes):
+            totals = [sum(count for (event, _, _), count in outcome.folds.items() if event == name)
+                      for name in THIRD_ENTRY_EVENTS]
+            lines.append(f"{index:>5} {totals[0]:>7} {totals[1]:>7} {totals[2]:>8} {totals[3]:>7}")
     lines.append("")
     lines.append("Tags are hexadecimal. c0 errors counts loaded symbols whose first candidate is wrong, and residual "
                  "counts wrong symbols after decoding, parity included.")
@@ -251,6 +316,18 @@ def check_set(case_set, outcomes):
             faults.append("no decoded codeword with a CRC error")
         if case_set.max_iter not in iterations or all(outcome.zero for outcome in outcomes):
             faults.append("no codeword stopped at max_iter")
+    if case_set.backdoor:
+        folds = {}
+        for outcome in outcomes:
+            for key, count in outcome.folds.items():
+                folds[key] = folds.get(key, 0) + count
+        for event in ("add2", "match2", "replace"):
+            missing = [(lane, stage) for lane in range(LANES) for stage in range(3)
+                       if not folds.get((event, lane, stage))]
+            if missing:
+                faults.append(f"no {event} fold in lane and check {missing}")
+        if not any(count for (event, _, _), count in folds.items() if event == "drop"):
+            faults.append("no offer dropped from a full vote table")
     if case_set.name == "framing" and [outcome.framing for outcome in outcomes] != [
             False, True, False, True, False, True, False]:
         faults.append("framing flags differ from good, early, good, late, good, early, good")

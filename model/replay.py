@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-from .cases import CASES_DIRECTORY, run_codeword
+from .cases import CASES_DIRECTORY, SETS, run_codeword
 from .channel import unpack_field
 from .code import Code, DATA_SYMBOLS
 from .collector import crc_check
@@ -66,7 +66,8 @@ def main(argv=None):
 
     # decode as the engine does
     code = Code()
-    outcome, result = run_codeword(code, beats, threshold, max_iter, trace=True)
+    backdoor = arguments.set in SETS and SETS[arguments.set].backdoor
+    outcome, result = run_codeword(code, beats, threshold, max_iter, trace=True, backdoor=backdoor)
     computed, _ = crc_check(result.symbols[:DATA_SYMBOLS])
     flips = [0] * (outcome.iterations + 1)
     for event in result.trace:

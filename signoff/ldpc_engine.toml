@@ -41,8 +41,3 @@ reason = "the block index runs from 0 to 35, so no input selects the unused code
 module = "engine_ctrl"
 text = ["if (rows_sampled == 1 && rows_pending == 1"]
 reason = "the function serves only the separation assertion, and its true arm is a failure of that assertion"
-
-[[coverage.exclude]]
-module = "merge_sorter"
-text = ["end else if (n1 < total2) begin", "end else if (n1 < score) begin"]
-reason = "both arms need three different symbols in the vote table, but only channel candidates other than the current symbol score, so at most two entries are in use between flips"

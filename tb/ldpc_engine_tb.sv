@@ -9,6 +9,7 @@ module ldpc_engine_tb;
   localparam int RESULT_BEATS = 192;
   localparam int RESET_CYCLES = 72;
   localparam int IDLE_LIMIT = 24000;
+  localparam int RESHAPE_HOLD = 8;
 
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -74,6 +75,7 @@ module ldpc_engine_tb;
   bit load_gaps = 1'b0;
   bit drop_last = 1'b0;
   bit reset_mid = 1'b0;
+  bit reshape_records = 1'b0;
   int passes = 1;
 
   // Shared state
@@ -199,6 +201,12 @@ module ldpc_engine_tb;
       end
     end while (!load_ready);
 
+    // Reshape the records of this load in the memory model
+    if (reshape_records) begin
+      @(negedge core_clk);
+      fakeram_backdoor::reshape = 1'b1;
+    end
+
     for (int beat = 0; beat < beats; beat++) begin
       while (load_gaps && $urandom_range(0, 5) == 0) begin
         @(negedge core_clk);
@@ -235,6 +243,13 @@ module ldpc_engine_tb;
     load_last = 1'b0;
     load_framing = 1'($urandom_range(0, 1));
     loads_done++;
+
+    // Stop reshaping between the last load write and the first write-back. These land within two and fifteen
+    // cycles after this point, and the memory model fails the run if the reshaped writes are not exactly the load's.
+    if (reshape_records) begin
+      repeat (RESHAPE_HOLD) @(negedge core_clk);
+      fakeram_backdoor::reshape = 1'b0;
+    end
   endtask
 
   // Check that load_ready falls within two cycles of a first beat
@@ -429,6 +444,11 @@ module ldpc_engine_tb;
     load_gaps = $test$plusargs("gaps");
     drop_last = $test$plusargs("nolast");
     reset_mid = $test$plusargs("reset_mid");
+    reshape_records = $test$plusargs("reshape");
+    if (reshape_records && reset_mid) begin
+      $display("BENCH FAIL: +reshape needs whole loads, so it cannot go with +reset_mid");
+      $finish;
+    end
     void'($urandom(seed));
     read_set();
     cycle_limit = 200000;
