@@ -95,7 +95,9 @@ while both registers of the result port hold a beat is read again.
 Each macro updates ``rd_out`` at the rising edge of ``clk`` when ``ce_in`` is
 high and holds it otherwise. A write returns the word as it was before the
 write. The testbenches use a model of the macro with this behavior in which a
-write replaces the word. The engine registers the address at one edge, the
+write replaces the word. The engine testbench can also make this model reshape
+the records written during a load, to reach vote tables that a load never
+gives. The engine registers the address at one edge, the
 macro samples it at the next, ``rd_out`` is valid 218 ps later (from a
 typical-only Liberty view, so an estimate), and the record register takes it
 through the set select at the third edge.

@@ -274,6 +274,13 @@ could never be undone. After the clear the new decision starts with no votes,
 and correct offers can flip it back. Because an offer equal to x scores 0 and
 a flip clears the table, y0 never equals x.
 
+A record starts with x = c0 and a flip sets x to a channel candidate, so in
+normal operation only the two candidates other than x can score and at most
+two entries are in use. The third entry, and folds into a full table, are
+exercised by the engine testbench with records that its memory model reshapes
+during a load (runs ``set=vote3`` and ``set=vote3_high``), against the
+reference model decoding the same records.
+
 Stop rule
 ---------
 
@@ -598,12 +605,14 @@ Floorplan
 Engine outline
 --------------
 
-The engine die is 170.208 x 254.34 um, a core of 168.048 x 252.18 um with a
+The engine die is 169.776 x 254.61 um, a core of 167.616 x 252.45 um with a
 margin of 1.08 um (see `Sizes and margins`_). The three macros of set 0
 stand in a column on the west edge, mirrored so that their pins face east,
 and the three of set 1 in a column on the east edge with their pins facing
-west. The three macros of a column abut, 252 um in all, and each keeps a halo
-of 3 um in x and 2 um in y. Lanes 0 to 3 are at the bottom, 4 to 7 in the
+west. The macros of a column stand 0.096 um (two M4 tracks) apart, because
+abutting macros break the M4 wide-metal spacing of 0.072 um between their
+obstructions. A column is 252.192 um tall, and each macro keeps a halo of
+3 um in x and 2 um in y. Lanes 0 to 3 are at the bottom, 4 to 7 in the
 middle and 8 to 11 at the top. All logic sits between the two columns, each
 lane group at the height of its macros and ``syndrome_file`` in the center.
 The record buses thus run straight from the macro pins to their lanes and no
@@ -617,13 +626,11 @@ Pins                                                                            
 ``core_clk``, ``core_rst_n``, ``scan_*``                                          North, near the center
 ================================================================================  ====================
 
-The ``cfg_*`` pins are on the west edge because the configuration now comes
-with the load bus from the west strip. The placed engine of run P2 and its
-abstract still have them on the east edge, and the top of run P3 counts their
-eight wires per row in the east strip.
+The ``cfg_*`` pins are on the west edge because the configuration comes with
+the load bus from the west strip.
 
-The engine routes M1 to M6. The middle third of its height (y = 84.78 to
-169.56 um) is a band with no engine M6 shape at all, where M5 stripes carry
+The engine routes M1 to M6. The middle third of its height (y = 84.87 to
+169.74 um) is a band with no engine M6 shape at all, where M5 stripes carry
 the grid, so the top keeps a third of the M6 tracks across every engine for
 its buses. Pins and their wires cross the macro columns on M6 above and below
 the band, because M5 is vertical and the macros block M1 to M4. The grid uses
@@ -710,10 +717,12 @@ Each engine holds six macros of 33.25 x 84.0 um, 2,793.0 um2 each and
 to scan flops adds 854.4 um2, and 8% more for the clock tree, hold buffers
 and repair makes 9,247 um2. With about 218 um2 of taps, the core needs
 (16,758 + 9,247 + 218) / 0.62 = 42,295 um2 at 62% utilization. Its height is
-set by the three stacked macros (252 um), which take 934 rows of 0.27 um
-(252.18 um). The width is then 42,295 / 252.18 = 167.72 um, rounded up to
-168.048 um, a whole number of 0.432 um steps that keep both the sites and
-the M5 tracks on the core edge.
+set by the three stacked macros and the two gaps between them
+(3 x 84 + 2 x 0.096 = 252.192 um), which take 935 rows of 0.27 um
+(252.45 um). The width is then 42,295 / 252.45 = 167.54 um, rounded up to
+167.616 um, a whole number of 0.432 um steps that keep both the sites and
+the M5 tracks on the core edge. With the margin of 1.08 um on each side the
+die is 169.776 x 254.61 um, or 43,227 um2.
 
 ==============================  ======  =======  =========
 Netlist                         Run     Cells    Registers
