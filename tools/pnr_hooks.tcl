@@ -36,3 +36,30 @@ proc hook_check_routes {} {
     error "hooks: check_wiring found $faults faults"
   }
 }
+
+# Let the top's repairs spend area on the buses that cross the die, since its own cells
+# fill an eighth of the strips' rows
+proc hook_top_constraints {} {
+  set_opt_config -area_per_period 20
+}
+
+# Build the top's trees to the slew and skew targets, balanced to the engines' insertion
+# delay from their views, and buffer the long wire from the clock port
+proc hook_top_build_clock_tree {} {
+  clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers \
+    -max_slew $::clock_slew -max_skew $::clock_skew
+}
+
+# Repair the top's timing on extracted wires, routing each round again. Fillers go back
+# without decaps, which could break spacing to the routed wires. The router then mends
+# the markers left, and its checker rewrites the violation report on the final wires.
+proc hook_top_routed_timing {} {
+  remove_fillers
+  repair_routed_timing -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+    -setup_margin $::setup_margin -hold_margin $::hold_margin -more_rounds
+  filler_placement $::plain_fillers
+  global_connect
+  finish_route
+  file delete $::route_dir/drc.rpt
+  detailed_route -check_only -output_drc $::route_dir/drc.rpt
+}
