@@ -13,6 +13,7 @@ ENGINE_FLOW := $(COMMON_FLOW) flow/ldpc_engine/setup.tcl
 TOP_FLOW := $(COMMON_FLOW) flow/hosur_ldpc/setup.tcl
 
 .PHONY: engine-place engine-cts engine-route engine-gds engine-views engine-abstract top-place place \
+        top-cts top-route top-gds top-views \
         pictures check-floorplan
 
 # Engine stages
@@ -89,6 +90,7 @@ $(ENGINE)/abstract/ldpc_engine_%.lib: $(ENGINE_STAGE_STAMPS)/views.sha256
 
 $(ENGINE)/abstract/ldpc_engine.lef: $(ENGINE)/abstract/ldpc_engine_slow.lib
 
+engine-place: $(ENGINE)/place/ldpc_engine.odb
 engine-cts: $(ENGINE)/clock/ldpc_engine.odb $(foreach corner,slow fast,$(ENGINE)/clock/clock_tree_$(corner).txt)
 engine-route: $(ENGINE)/route/ldpc_engine.odb $(foreach corner,slow fast,$(ENGINE)/route/clock_tree_$(corner).txt)
 engine-gds: $(ENGINE)/route/ldpc_engine.gds
@@ -113,6 +115,71 @@ $(TOP)/place/hosur_ldpc.def: $(TOP)/place/hosur_ldpc.odb
 
 top-place: $(TOP)/place/hosur_ldpc.odb
 place: engine-place top-place
+
+# Cluster clock tree, routing, GDS and hand-off views, rerun on the sha256 of their inputs
+TOP_STAGE_STAMPS := $(TOP)/stamps
+TOP_CORNERS := slow typ fast
+TOP_CLOCK_CORNERS := slow fast
+
+$(TOP_STAGE_STAMPS)/clock.sha256: $(TOP)/place/hosur_ldpc.odb FORCE
+	$(call write_stamp,$< flow/hosur_ldpc/clock.tcl $(TOP_FLOW) $(TOP_VIEWS) constraints/hosur_ldpc.sdc,$(PNR_VERSION))
+
+$(TOP)/clock/hosur_ldpc.odb: $(TOP_STAGE_STAMPS)/clock.sha256
+	$(call run_pnr,flow/hosur_ldpc/clock.tcl,$(TOP)/clock/clock.log)
+
+$(TOP)/clock/hosur_ldpc.def: $(TOP)/clock/hosur_ldpc.odb
+
+# Skew, insertion delay and the engines' balance, one corner a session
+$(TOP)/clock/clock_tree_%.txt: $(TOP)/clock/hosur_ldpc.def $(TOP_VIEWS) scripts/clock_tree.tcl
+	CLOCK_LEVEL=hosur_ldpc CORNER=$* CLOCK_DEF=$< openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit scripts/clock_tree.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep "^figure\|^clock_tree" $@.log > $@
+	cat $@
+
+$(TOP)/route/clock_tree_%.txt: $(TOP)/route/hosur_ldpc.def $(TOP)/route/hosur_ldpc.spef $(TOP_VIEWS) scripts/clock_tree.tcl
+	CLOCK_LEVEL=hosur_ldpc CORNER=$* CLOCK_DEF=$< CLOCK_SPEF=$(TOP)/route/hosur_ldpc.spef openroad -no_init -no_splash \
+	  -threads $(THREADS) -exit scripts/clock_tree.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep "^figure\|^clock_tree" $@.log > $@
+	cat $@
+
+$(TOP_STAGE_STAMPS)/route.sha256: $(TOP)/clock/hosur_ldpc.odb FORCE
+	$(call write_stamp,$< flow/hosur_ldpc/route.tcl $(TOP_FLOW) $(TOP_VIEWS) constraints/hosur_ldpc.sdc,$(PNR_VERSION))
+
+$(TOP)/route/hosur_ldpc.odb: $(TOP_STAGE_STAMPS)/route.sha256
+	$(call run_pnr,flow/hosur_ldpc/route.tcl,$(TOP)/route/route.log)
+
+$(TOP)/route/hosur_ldpc.def $(TOP)/route/hosur_ldpc.v $(TOP)/route/hosur_ldpc_power.v $(TOP)/route/hosur_ldpc.spef: \
+  $(TOP)/route/hosur_ldpc.odb
+
+# Merge the engine's layout and the cells' layouts into the routed top; the record memory
+# inside the engine has none and stays a black box
+TOP_LEFS := $(ENGINE_LEFS) $(ENGINE)/abstract/ldpc_engine.lef
+TOP_CELL_GDS := $(ENGINE_CELL_GDS) $(ENGINE)/route/ldpc_engine.gds
+
+$(TOP_STAGE_STAMPS)/gds.sha256: $(TOP)/route/hosur_ldpc.def $(ENGINE)/route/ldpc_engine.gds FORCE
+	$(call write_stamp,$(filter-out FORCE,$^) flow/common/gds.py,$(shell klayout -v 2>/dev/null))
+
+$(TOP)/route/hosur_ldpc.gds: $(TOP_STAGE_STAMPS)/gds.sha256
+	klayout -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
+	  -rd def=$(TOP)/route/hosur_ldpc.def -rd cells="$(TOP_CELL_GDS)" -rd top=hosur_ldpc \
+	  -rd out=$@ -rd empty='fakeram7_.*' > $(TOP)/route/gds.log 2>&1 || { tail -20 $(TOP)/route/gds.log; rm -f $@; exit 1; }
+	grep "^gds:" $(TOP)/route/gds.log | tail -3
+
+# Write each corner's timing view in a session of its own, from the routed top
+$(TOP_STAGE_STAMPS)/views.sha256: $(TOP)/route/hosur_ldpc.odb FORCE
+	$(call write_stamp,$< $(TOP)/route/hosur_ldpc.spef flow/hosur_ldpc/abstract.tcl $(TOP_FLOW) \
+	  $(foreach corner,$(TOP_CORNERS),$(ENGINE)/abstract/ldpc_engine_$(corner).lib) constraints/hosur_ldpc.sdc,$(PNR_VERSION))
+
+$(TOP)/abstract/hosur_ldpc_%.lib: $(TOP_STAGE_STAMPS)/views.sha256
+	$(call run_pnr,flow/hosur_ldpc/abstract.tcl,$(TOP)/abstract/abstract_$*.log,CORNER=$*)
+
+$(TOP)/abstract/hosur_ldpc.lef $(TOP)/abstract/hosur_ldpc.sdc: $(TOP)/abstract/hosur_ldpc_slow.lib
+
+top-cts: $(TOP)/clock/hosur_ldpc.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP)/clock/clock_tree_$(corner).txt)
+top-route: $(TOP)/route/hosur_ldpc.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP)/route/clock_tree_$(corner).txt)
+top-gds: $(TOP)/route/hosur_ldpc.gds
+top-views: $(TOP)/route/hosur_ldpc.v $(TOP)/route/hosur_ldpc.spef $(TOP)/abstract/hosur_ldpc.lef \
+           $(TOP)/abstract/hosur_ldpc.sdc $(foreach corner,$(TOP_CORNERS),$(TOP)/abstract/hosur_ldpc_$(corner).lib)
 
 # Pictures of the placed levels
 $(ENGINE)/place/ldpc_engine.png: $(ENGINE)/place/ldpc_engine.def flow/common/image.tcl

@@ -26,11 +26,15 @@ def stream(tech_file, lef_files, def_file, cell_files, top_name, out_file, empty
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+            cell.ghost_cell = True
 
-    # Fill the emptied cells from the cell libraries
+    # Fill the emptied cells from the cell libraries. A cell that an earlier file defined
+    # is skipped, so that a block's layout, which holds the cells it uses, adds no copies.
+    library_options = pya.LoadLayoutOptions()
+    library_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
     for path in cell_files:
         print(f"gds: reading {path}")
-        layout.read(path)
+        layout.read(path, library_options)
 
     # Keep the design's own tree alone
     result = pya.Layout()

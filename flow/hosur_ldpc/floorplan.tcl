@@ -109,12 +109,37 @@ foreach inst $engines {
 
 # Leave the center channel without rows between the channel crossings, so that
 # repeaters keep to the vertical channels and the buses to the bands. The crossings
-# keep their rows for the clock trunk's buffers.
+# keep their rows for the clock trunk's buffers, and so does a stretch at the middle of
+# each engine, where its clock, reset and scan pins need a repeater close by: their
+# drivers inside the engine are too weak for the wire to the nearest crossing.
 set halo 1.0
+set pin_reach 15.0
 set channel_bottom [expr {$lower_y + $engine_height}]
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$engine_left + $column * ($engine_width + $channel)}]
-  cut_rows_out [expr {$x + $halo}] $channel_bottom [expr {$x + $engine_width - $halo}] $upper_y
+  set middle [expr {$x + $engine_width / 2}]
+  cut_rows_out [expr {$x + $halo}] $channel_bottom [expr {$middle - $pin_reach}] $upper_y
+  cut_rows_out [expr {$middle + $pin_reach}] $channel_bottom [expr {$x + $engine_width - $halo}] $upper_y
+}
+
+# Keep the vertical channels' rows to the engines' bands and the center crossings.
+# Repair puts the buses' repeaters at the height of the engines' pins, which lie outside
+# the bands, and the wires between them then find no horizontal layer over the engines
+# but the core margin along the die's edge.
+set band_height [expr {$engine_height / 3.0}]
+set core_bottom [to_um [$core yMin]]
+set core_top [to_um [$core yMax]]
+set outside_bands [list \
+  [list $core_bottom [expr {$lower_y + $band_height}]] \
+  [list [expr {$lower_y + 2 * $band_height}] $channel_bottom] \
+  [list $upper_y [expr {$upper_y + $band_height}]] \
+  [list [expr {$upper_y + 2 * $band_height}] $core_top]]
+for {set column 1} {$column < 4} {incr column} {
+  set x [expr {$engine_left + $column * ($engine_width + $channel)}]
+  foreach span $outside_bands {
+    lassign $span y1 y2
+    cut_rows_out [expr {$x - $channel - $halo}] $y1 [expr {$x + $halo}] $y2
+  }
 }
 
 # Cut rows around the engines and insert taps

@@ -15,10 +15,20 @@ set_wire_rc -signal -layers {M6 M7}
 swap_scan_flops scan_en
 fence_strips
 
+# Hold the west strip to a third full in global placement. The dispatcher's logic otherwise
+# packs to two thirds along the lower band's edge, and the strip's width then has too few
+# vertical tracks for it. The blockage goes once the cells stand, since the strip's taps
+# lie under it.
+set left [tcl::mathfunc::min {*}[lmap inst [macro_insts $engine] {[$inst getBBox] xMin}]]
+set core [[block] getCoreArea]
+set west_limit [create_blockage -max_density 33 \
+  -region [list [to_um [$core xMin]] [to_um [$core yMin]] [to_um $left] [to_um [$core yMax]]]]
+
 global_placement -timing_driven -routability_driven -skip_io \
   -density [env_or PLACE_DENSITY 0.60]
 run_hook global_placement
 release_fences
+odb::dbBlockage_destroy $west_limit
 
 # Stitch the top's own flops: chain 32 on core_clk, chain 33 on apb_clk
 set domains [dict create core_clk {} apb_clk {}]
@@ -31,6 +41,10 @@ foreach inst [scan_flops] {
 }
 stitch_chain {scan_in[32]} {scan_out[32]} [end_off_synchronizer [chain_order [dict get $domains core_clk]]]
 stitch_chain {scan_in[33]} {scan_out[33]} [end_off_synchronizer [chain_order [dict get $domains apb_clk]]]
+
+# Repeat the buses in the channels at the height of their bands
+insert_bus_repeaters
+detailed_placement
 
 # Estimate the buses straight along the bands, as the engines' pins and the
 # fenced registers line them up

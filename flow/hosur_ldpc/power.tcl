@@ -14,12 +14,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Feed the strips' and channels' rails through M5 and M6 stripes, and carry power on
 # M7 to M9. The top's M6 stays off the engines, so that their bands remain free for
-# buses: M6 is blocked over every engine while the grid is built.
+# buses: M6 is blocked over every engine while the grid is built, as is M7 over their
+# edge pins.
 set engine_covers {}
 set m6 [[ord::get_db_tech] findLayer M6]
 foreach inst [macro_insts $engine] {
   set box [$inst getBBox]
   lappend engine_covers [odb::dbObstruction_create [block] $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Keep M7 straps off the engines' edge pins, where a strap leaves the router no way from
+# the pin to M7 beside the engine's obstructions
+set m7 [[ord::get_db_tech] findLayer M7]
+set core [[block] getCoreArea]
+set pin_clearance [to_dbu 1.0]
+foreach inst [macro_insts $engine] {
+  set box [$inst getBBox]
+  foreach edge [list [$box xMin] [$box xMax]] {
+    lappend engine_covers [odb::dbObstruction_create [block] $m7 [expr {$edge - $pin_clearance}] [$core yMin] \
+      [expr {$edge + $pin_clearance}] [$core yMax]]
+  }
 }
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -28,8 +42,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# Cover two thirds of M8 and M9 with straps of their widest width, since the bumps feed
+# the engines' current through these thin layers
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -47,6 +63,62 @@ pdngen
 foreach cover $engine_covers {
   odb::dbObstruction_destroy $cover
 }
+
+# Feed the grid at flip-chip bumps on a 60 um pitch, the copper-pillar pitch of a fine-pitch
+# controller die, with VDD and VSS alternating in a checkerboard. Each bump's 16 um pad
+# feeds the M9 straps of its net that it covers, at both ends and the middle of the pad.
+set bump_pitch 60.0
+set pad_size 16.0
+
+proc strap_centers {net_name layer_name} {
+  set centers {}
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend centers [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  return [lsort -real -unique $centers]
+}
+
+set die [[block] getDieArea]
+set columns [expr {int(floor(([to_um [$die dx]] - $pad_size) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(([to_um [$die dy]] - $pad_size) / $bump_pitch)) + 1}]
+set first_x [expr {[to_um [$die xCenter]] - ($columns - 1) * $bump_pitch / 2.0}]
+set first_y [expr {[to_um [$die yCenter]] - ($rows - 1) * $bump_pitch / 2.0}]
+set straps [dict create VDD [strap_centers VDD M9] VSS [strap_centers VSS M9]]
+set feeds [open [file join [stage_dir power] bump_feeds.txt] w]
+set pads [dict create VDD [open [file join [stage_dir power] VDD.vsrc] w] VSS [open [file join [stage_dir power] VSS.vsrc] w]]
+set volts [dict create VDD 0.63 VSS 0.0]
+set bumps 0
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
+    set covered 0
+    foreach center [dict get $straps $net] {
+      if {abs($center - $x) > $pad_size / 2 - 1.0} {
+        continue
+      }
+      foreach offset [list [expr {-$pad_size / 2}] 0.0 [expr {$pad_size / 2}]] {
+        puts $feeds [format "%s M9 %.3f %.3f" $net $center [expr {$y + $offset}]]
+      }
+      incr covered
+    }
+    if {$covered == 0} {
+      error "flow: no $net strap on M9 under the bump at $x $y"
+    }
+    puts [dict get $pads $net] [format "%.3f, %.3f, %.1f, %.2f" $x $y $pad_size [dict get $volts $net]]
+    incr bumps
+  }
+}
+close $feeds
+dict for {net channel} $pads {
+  close $channel
+}
+puts [format "flow: %d bumps on a %.0f um pitch, each fed over a %.0f um pad" $bumps $bump_pitch $pad_size]
 
 # Place pins on the planned edges
 set die [[block] getDieArea]

@@ -40,6 +40,7 @@ proc read_constraints {} {
   read_parasitic_model
   set_flow_dont_use
   run_hook constraints
+  run_hook top_constraints
 }
 
 # Clock port that a register's clock pin traces back to, through buffers and gates
@@ -96,11 +97,18 @@ proc engine_bus_nets {patterns} {
   return [dict size $nets]
 }
 
-# Units that belong to each strip, by instance name
+# Units that belong to each strip, by instance name. The registers that retime the
+# configuration and idle buses between the strips stand beside the strip that reads them,
+# since the channels hold only repeaters and clock buffers, so the die crossing gets the
+# whole cycle ahead of them.
 set strip_units {
-  west {u_dispatcher.*}
-  east {u_collector.* u_engine_counters.* u_cdc_handshake.* u_apb_regs.* u_apb_reset_sync.*}
+  west {u_dispatcher.* middle_threshold* middle_max_iter*}
+  east {u_collector.* u_engine_counters.* u_cdc_handshake.* u_apb_regs.* u_apb_reset_sync.* middle_idle*}
 }
+
+# Registers at either end of the buses between the strips, which stand in the lower row's
+# band so that those buses cross the engines in it
+set strip_crossings {u_dispatcher.engine_idle* middle_* u_engine_counters.cfg_threshold* u_engine_counters.cfg_max_iter*}
 
 proc is_engine {inst} {
   return [expr {[[$inst getMaster] getName] eq $::engine}]
@@ -202,6 +210,11 @@ proc fence_strips {} {
         set rows [lsort -unique [concat [net_engine_rows [[$inst findITerm QN] getNet]] \
           [net_engine_rows [[$inst findITerm D] getNet]]]]
         set key [expr {[llength $rows] == 1 ? $rows : "all"}]
+        foreach crossing $::strip_crossings {
+          if {[string match $crossing [$inst getName]]} {
+            set key 0
+          }
+        }
         dict set home $inst [list $side $key]
         if {$key ne "all"} {
           foreach neighbor [buffer_neighbors $inst] {
@@ -281,4 +294,187 @@ proc release_fences {} {
     }
     odb::dbRegion_destroy $region
   }
+}
+
+# Bus repeaters: one in each vertical channel that a bus crosses, at a height within the
+# band of the engines' row, so that the wires between them run in the band. The buses are
+# the nets on the engines' side pins and the nets between the strips.
+set bus_pins {load_* cfg_* result_* status_*}
+set bus_buffer BUFx12f_ASAP7_75t_L
+
+proc engine_columns {} {
+  set columns {}
+  foreach inst [macro_insts $::engine] {
+    set box [$inst getBBox]
+    dict set columns [$box xMin] [$box xMax]
+  }
+  set result {}
+  foreach x [lsort -integer [dict keys $columns]] {
+    lappend result [list $x [dict get $columns $x]]
+  }
+  return $result
+}
+
+proc row_bands {} {
+  set bands {}
+  foreach inst [macro_insts $::engine] {
+    set box [$inst getBBox]
+    set row [expr {[$inst getOrient] eq "R0" ? 0 : 1}]
+    dict set bands $row [list [expr {[$box yMin] + [$box dy] / 3}] [expr {[$box yMin] + 2 * [$box dy] / 3}]]
+  }
+  return $bands
+}
+
+# Pins of a net as {iterm x y} with the driver first, or {} where the net is no bus
+proc bus_net_pins {net west east} {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2 || [llength $iterms] > 16} {
+    return {}
+  }
+  set driver {}
+  set loads {}
+  set rows {}
+  set side_pins 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[is_engine $inst]} {
+      set name [[$iterm getMTerm] getName]
+      set matched 0
+      foreach pattern $::bus_pins {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        return {}
+      }
+      incr side_pins
+      lappend rows [expr {[$inst getOrient] eq "R0" ? 0 : 1}]
+    } elseif {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm $x $y]
+    } else {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq ""} {
+    return {}
+  }
+  set rows [lsort -unique $rows]
+  if {[llength $rows] > 1} {
+    return {}
+  }
+  set xs [lmap pin [concat [list $driver] $loads] {lindex $pin 1}]
+  set low [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  if {$side_pins == 0 && !($low < $west && $high > $east)} {
+    return {}
+  }
+  return [list [expr {$rows eq "" ? 0 : $rows}] [concat [list $driver] $loads]]
+}
+
+proc insert_bus_repeaters {} {
+  set columns [engine_columns]
+  set channels {}
+  for {set index 1} {$index < [llength $columns]} {incr index} {
+    lappend channels [expr {([lindex $columns $index-1 1] + [lindex $columns $index 0]) / 2}]
+  }
+  set west [lindex $columns 0 0]
+  set east [lindex $columns end 1]
+  set bands [row_bands]
+
+  # Collect the buses of each row, ordered by height so that their wires do not cross
+  set buses {0 {} 1 {}}
+  foreach net [[block] getNets] {
+    set found [bus_net_pins $net $west $east]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found row pins
+    set crossed 0
+    set xs [lmap pin $pins {lindex $pin 1}]
+    foreach channel $channels {
+      if {$channel > [tcl::mathfunc::min {*}$xs] && $channel < [tcl::mathfunc::max {*}$xs]} {
+        incr crossed
+      }
+    }
+    if {$crossed == 0} {
+      continue
+    }
+    set heights [lmap pin [lrange $pins 1 end] {lindex $pin 2}]
+    dict lappend buses $row [list $net [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}] $pins]
+  }
+
+  set count 0
+  set margin [to_dbu 1.0]
+  dict for {row list} $buses {
+    lassign [dict get $bands $row] bottom top
+    set ordered [lsort -real -index 1 $list]
+    set total [llength $ordered]
+    set index 0
+    foreach entry $ordered {
+      lassign $entry net height pins
+      set y [expr {$bottom + $margin + ($index + 0.5) * ($top - $bottom - 2 * $margin) / $total}]
+      incr index
+      lassign [lindex $pins 0] driver driver_x driver_y
+      set loads [lrange $pins 1 end]
+
+      # Strengthen a cell driver where the bus starts
+      if {![is_engine [$driver getInst]]} {
+        set buffer [insert_buffer -buffer_cell $::bus_buffer -net [get_nets [$net getName]] \
+          -location [list [to_um $driver_x] [to_um $driver_y]] -buffer_name bus_driver -net_name bus_wire]
+        set_dont_touch $buffer
+        incr count
+      }
+
+      # Chain repeaters through the channels, outward from the driver on each side
+      foreach direction {1 -1} {
+        set side {}
+        foreach load $loads {
+          if {([lindex $load 1] - $driver_x) * $direction > 0} {
+            lappend side $load
+          }
+        }
+        set crossed {}
+        foreach channel $channels {
+          if {($channel - $driver_x) * $direction > 0} {
+            lappend crossed [expr {$direction * $channel}]
+          }
+        }
+        foreach key [lsort -integer $crossed] {
+          set channel [expr {$direction * $key}]
+          set beyond {}
+          foreach load $side {
+            if {([lindex $load 1] - $channel) * $direction > 0} {
+              lappend beyond [iterm_pin [lindex $load 0]]
+            }
+          }
+          if {[llength $beyond] == 0} {
+            break
+          }
+          set buffer [insert_buffer -buffer_cell $::bus_buffer -load_pins $beyond \
+            -location [list [to_um $channel] [to_um $y]] -buffer_name bus_repeater -net_name bus_wire]
+          set_dont_touch $buffer
+          incr count
+        }
+      }
+    }
+  }
+  puts "flow: [llength [dict get $buses 0]] buses in the lower band, [llength [dict get $buses 1]] in the upper, $count repeaters"
+}
+
+# Timing pin of an instance pin, with the bus index taken literally
+proc iterm_pin {iterm} {
+  set name [string map {[ \[ ] \]} [[$iterm getMTerm] getName]]
+  set pin [get_pins -quiet [[$iterm getInst] getName]/$name]
+  if {[llength $pin] != 1} {
+    error "flow: no single pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
 }
