@@ -68,7 +68,8 @@ foreach inst $engines {
   $inst setPlacementStatus FIRM
 }
 
-# Snapping onto tracks may widen a channel: pull such an engine back by a track
+# Snapping onto tracks may widen a channel: pull such an engine back by a track, west
+# across a vertical channel and south across the center channel
 proc channel_gaps {engines} {
   set gaps {}
   foreach inst $engines {
@@ -78,28 +79,29 @@ proc channel_gaps {engines} {
       set other_index [lindex [regexp -all -inline {[0-9]+} [$other getName]] end]
       set other_box [$other getBBox]
       if {$other_index == $index + 1 && $index % 4 != 3} {
-        dict set gaps $other [to_um [expr {[$other_box xMin] - [$box xMax]}]]
+        lappend gaps [list $other {-0.048 0} [to_um [expr {[$other_box xMin] - [$box xMax]}]]]
       }
       if {$other_index == $index + 4} {
-        dict set gaps $other [to_um [expr {[$other_box yMin] - [$box yMax]}]]
+        lappend gaps [list $other {0 -0.064} [to_um [expr {[$other_box yMin] - [$box yMax]}]]]
       }
     }
   }
   return $gaps
 }
-dict for {inst gap} [channel_gaps $engines] {
-  if {$gap > $channel + 1e-6} {
+foreach gap [channel_gaps $engines] {
+  lassign $gap inst step width
+  if {$width > $channel + 1e-6} {
     lassign [$inst getLocation] ix iy
-    set step [expr {[$inst getOrient] eq "MX" ? {0 -0.064} : {-0.048 0}}]
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -orientation [$inst getOrient] \
       -location [list [expr {[to_um $ix] + [lindex $step 0]}] [expr {[to_um $iy] + [lindex $step 1]}]]
     $inst setPlacementStatus FIRM
   }
 }
-dict for {inst gap} [channel_gaps $engines] {
-  if {$gap > $channel + 1e-6} {
-    error "flow: channel before [$inst getName] is $gap um"
+foreach gap [channel_gaps $engines] {
+  lassign $gap inst step width
+  if {$width > $channel + 1e-6} {
+    error "flow: channel before [$inst getName] is $width um"
   }
 }
 foreach inst $engines {
