@@ -162,7 +162,7 @@ $(TOP_STAGE_STAMPS)/gds.sha256: $(TOP)/route/hosur_ldpc.def $(ENGINE)/route/ldpc
 $(TOP)/route/hosur_ldpc.gds: $(TOP_STAGE_STAMPS)/gds.sha256
 	klayout -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
 	  -rd def=$(TOP)/route/hosur_ldpc.def -rd cells="$(TOP_CELL_GDS)" -rd top=hosur_ldpc \
-	  -rd out=$@ -rd empty='fakeram7_.*' > $(TOP)/route/gds.log 2>&1 || { tail -20 $(TOP)/route/gds.log; rm -f $@; exit 1; }
+	  -rd out=$@ -rd empty='fakeram7_.*' -rd blocks=ldpc_engine > $(TOP)/route/gds.log 2>&1 || { tail -20 $(TOP)/route/gds.log; rm -f $@; exit 1; }
 	grep "^gds:" $(TOP)/route/gds.log | tail -3
 
 # Write each corner's timing view in a session of its own, from the routed top
