@@ -118,7 +118,7 @@ early-top: $(TOP_NETLIST)
 
 # Equivalence of the latest netlist of each level with the RTL; the flow may name a later one
 ENGINE_LAST_NETLIST ?= $(BUILD_DIR)/$(ENGINE_LEVEL)/route/$(ENGINE_LEVEL).v
-TOP_LAST_NETLIST ?= $(TOP_NETLIST)
+TOP_LAST_NETLIST ?= $(BUILD_DIR)/$(TOP_LEVEL)/route/$(TOP_LEVEL).v
 
 equiv: equiv-engine equiv-top
 
@@ -140,10 +140,11 @@ bench-top:
 	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).bench
 
 # Own checks
-check: check-cells check-floorplan check-route scan-shift-engine scan-shift-selftest xcheck xcheck-selftest
+check: check-cells check-floorplan check-route check-targets check-targets-selftest flat-timing \
+       scan-shift-engine scan-shift-top scan-shift-selftest xcheck xcheck-top-netlist xcheck-selftest
 
 # Router violations and negative routed slack that signoff/pending does not list
-ROUTED_LEVELS ?= $(ENGINE_LEVEL)
+ROUTED_LEVELS ?= $(ENGINE_LEVEL) $(TOP_LEVEL)
 check-route: $(foreach level,$(ROUTED_LEVELS),$(BUILD_DIR)/$(level)/route/$(level).odb)
 	python3 scripts/check_route.py --selftest > /dev/null
 	python3 scripts/check_route.py $(foreach level,$(ROUTED_LEVELS),$(level)=$(BUILD_DIR)/$(level)/route/route.log)
@@ -173,7 +174,7 @@ mutants-top:
 # Every step of CI, reported one by one, and failed if any failed. A mutants step that
 # ends open on a listed pending row passes.
 CI_STEPS ?= model bench covers mutants synth place-engine engine-route engine-gds engine-views place-top \
-            early-engine early-top check equiv
+            top-route top-gds top-views early-engine early-top check equiv
 
 ci:
 	@failed=0; \

@@ -352,6 +352,8 @@ def main():
     parser.add_argument("--level", choices=[ENGINE, TOP, "all"], default="all")
     parser.add_argument("--selftest", action="store_true", help="check doctored copies of both levels")
     parser.add_argument("--work", default=None, help="folder for the doctored copies")
+    parser.add_argument("--pending", default=os.path.join(REPO, "signoff", "pending"),
+                        help="pending list whose LEVEL:targets:CHECK rows let a listed miss stand")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     stages = {ENGINE: args.engine_stage, TOP: args.top_stage}
@@ -364,9 +366,29 @@ def main():
         print(f"selftest: {missed} doctored copies passed unseen")
         return 1 if missed else 0
     levels = [ENGINE, TOP] if args.level == "all" else [args.level]
-    failures = run(build, stages, levels)
-    print(f"check_targets: {failures} failed")
-    return 1 if failures else 0
+    failed = []
+    failures = run(build, stages, levels, failed)
+    listed = pending_rows(args.pending)
+    unlisted = [line for line in failed if line.split(":")[0] not in listed]
+    for line in failed:
+        if line not in unlisted:
+            print(f"check_targets: {line.split(':')[0]} fails, listed as pending")
+    print(f"check_targets: {failures} failed, {len(unlisted)} of them not listed as pending")
+    return 1 if unlisted else 0
+
+
+def pending_rows(path):
+    """Checks named by rows LEVEL:targets:CHECK of a pending list."""
+    checks = set()
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and not line.startswith("#") and fields[0].count(":") == 2:
+                    level, group, check = fields[0].split(":")
+                    if group == "targets":
+                        checks.add(check)
+    return checks
 
 
 if __name__ == "__main__":
