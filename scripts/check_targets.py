@@ -353,7 +353,7 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="check doctored copies of both levels")
     parser.add_argument("--work", default=None, help="folder for the doctored copies")
     parser.add_argument("--pending", default=os.path.join(REPO, "signoff", "pending"),
-                        help="pending list whose LEVEL:targets:CHECK rows let a listed miss stand")
+                        help="pending list whose targets:LEVEL:CHECK rows let a listed miss stand")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     stages = {ENGINE: args.engine_stage, TOP: args.top_stage}
@@ -378,14 +378,14 @@ def main():
 
 
 def pending_rows(path):
-    """Checks named by rows LEVEL:targets:CHECK of a pending list."""
+    """Checks named by rows targets:LEVEL:CHECK of a pending list."""
     checks = set()
     if path and os.path.exists(path):
         with open(path) as handle:
             for line in handle:
                 fields = line.split()
                 if fields and not line.startswith("#") and fields[0].count(":") == 2:
-                    level, group, check = fields[0].split(":")
+                    group, level, check = fields[0].split(":")
                     if group == "targets":
                         checks.add(check)
     return checks
