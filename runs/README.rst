@@ -7,8 +7,9 @@ Slack is setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
 the SRAM macros and 21 ps of uncertainty, on ideal clocks until the clock tree
 exists. Hold is read from the same placed database with ideal clocks, so it is
 only an early sign of the hold work left for the clock tree stage. Overflow is
-the global-route estimate against capacity derated by 25%. No run has reached
-detailed routing, so no DRC count exists yet.
+the global-route estimate against capacity derated by 25%. Route runs give the
+extracted slack of the flow (R2 from sign-off), hold at the fast corner, and
+the router's violation count. Sign-off excerpts stand in signoff_*.txt.
 
 ====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
 Run   Level        Commit    Stage      WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Die (um2)    Record
@@ -20,6 +21,9 @@ P2    ldpc_engine  37e9b59   placement  +14.4     0         -10.8     5 edges   
 T1    hosur_ldpc   db32707   placement  -1,500    n/a       n/a       n/a         n/a    407,200      t1_
 P3    hosur_ldpc   dbc8bc6   placement  +7.8      0         -10.0     3,636 edges n/a    407,200      p3_
 P4    hosur_ldpc   c0930e8   placement  +24.3     0         n/a       3,649 edges n/a    406,720      p4_
+R1    ldpc_engine  565501d   route      +20.9     0         +1.5      8 edges     0      43,227       r1_
+R2    ldpc_engine  5c04926   route      +18.1     0         +4.7      782 edges   0      43,227       r2_
+R3    hosur_ldpc   c7fc8e1   route      +13.8     0         +9.2      7 edges     0      406,720      r3_
 ====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
@@ -28,13 +32,13 @@ P4    hosur_ldpc   c0930e8   placement  +24.3     0         n/a       3,649 edge
 .. _t1: t1_top_placement.rst
 .. _p3: p3_top_placement.rst
 .. _p4: p4_top_placement.rst
+.. _r1: r1_engine_route.rst
+.. _r2: r2_engine_grid.rst
+.. _r3: r3_top_route.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
 
-The placement in CI on commit 43b0d56 and later gives the engine +15.8 ps and
-the top -113.9 ps (TNS -768 ps), the top missing on the 32-bit counter adders
-of engine_counters (``select_failures`` to ``update_failures[31]``, about 20
-levels). A trial route of the engine (picture ldpc_engine_route_trial.png)
-reached zero router DRC with +20.9 ps setup and +1.5 ps hold extracted; its
-flow changes are not yet in the repository.
+The placement in CI on commit 43b0d56 gave the top -113.9 ps (TNS -768 ps),
+missing on the 32-bit counter adders of engine_counters; run P4 placed the
+top at +24.3 ps after the counter read select became one-hot.
