@@ -127,8 +127,9 @@ First review
        reach 2.9 to 3.8% with one feed point per bump, above its 2% share.
      - Six fakeram7_256x256 per engine (9 mW), and the top grid fed at
        pad-sized regions on the bump pitch.
-     - Sign-off IR check at both levels with the sources on the bump array
-       and 1.5 mW on every macro (planned for the routed levels).
+     - Sign-off IR check at both levels, with the top fed at 60 um bumps
+       and 1.5 mW on every macro: 0.968% in the engine (run R2), and a
+       pass under 2% at the top (run R3).
    * - R9
      - Low
      - Thirty-two narrow macro columns with 2 um halos left 11,000 um2 of

@@ -654,7 +654,7 @@ Scan chains                                         4 of 2,930 flops
 Top outline
 -----------
 
-The top die is 778.608 x 522.99 um. The west strip holds the input registers
+The top die is 776.88 x 523.53 um. The west strip holds the input registers
 and the dispatcher. The east strip holds the collector, the CRC, the
 counters and, at its south end over its pins, the APB block. Between the
 strips stand two rows of four engines. The lower row (``u_engine_0`` to
@@ -664,13 +664,13 @@ pin, faces the horizontal center channel. The three vertical channels of
 each row are 12.0 um wide and the center channel 11.992 um. They are plain
 and hold only repeaters and clock buffers.
 
-The engines span 4 x 170.208 + 3 x 12 = 716.832 um. The west strip is
-20.736 um wide and the east strip 38.88 um, which gives a core width of
-776.448 um. The strips are sized by the bus wires that turn in them, 266
+The engines span 4 x 169.776 + 3 x 12 = 715.104 um. The west strip is
+21.6 um wide and the east strip 38.016 um, which gives a core width of
+774.72 um. The strips are sized by the bus wires that turn in them, 266
 load wires of a row in the west and 496 result, status and configuration
 wires of a row in the east (run P3), rather than by the 2,630 um2 of the
-top's own cells. The core is 2 x 254.34 + 12 = 520.68 um tall, rounded up
-to 1,929 rows (520.83 um). The die adds a margin of 1.08 um on each side.
+top's own cells. The core is 2 x 254.61 + 12 = 521.22 um tall, rounded up
+to 1,931 rows (521.37 um). The die adds a margin of 1.08 um on each side.
 
 ==========================================  =====
 Ports                                       Edge
