@@ -662,7 +662,9 @@ strips stand two rows of four engines. The lower row (``u_engine_0`` to
 to ``u_engine_7``) MX, so that the north edge of every engine, with its clock
 pin, faces the horizontal center channel. The three vertical channels of
 each row are 12.0 um wide and the center channel 11.992 um. They are plain
-and hold only repeaters and clock buffers.
+and hold only repeaters and clock buffers. The core reset synchronizer
+stands in the west strip, beside the ``core_rst_n`` pin at the west end of
+the center channel.
 
 The engines span 4 x 169.776 + 3 x 12 = 715.104 um. The west strip is
 21.6 um wide and the east strip 38.016 um, which gives a core width of
@@ -887,3 +889,13 @@ and ``scan_out[4e+c]``. Chain 32 is the core clock chain of the top and chain
 33 its APB clock chain. The chains are stitched after placement, so every
 ``scan_out`` is tied to 0 in the RTL. Each engine chain has 2,930 flops
 (run P2), top chain 32 has 4,921 and chain 33 has 136 (run P3).
+
+The scan ports of the engines in the two west columns stand at the west end
+of the center channel, those of the other engines at its east end, and
+chain 33 on the south edge beside the APB pins. Chain 32 enters at the west
+end, runs down the west strip and up the east strip, each row of flops in a
+snake, and leaves at the east end. It thus crosses the engines once, from
+the strip whose clock arrives first to the one whose clock arrives later.
+An order that split the flops at their median rather than between the
+strips crossed the die between rows many times, against the clock's skew,
+and missed setup at sign-off by 37.3 ps (run R3).

@@ -571,6 +571,8 @@ def check_top(build, report):
     for chain in range(33):
         side = "west" if chain < 32 and (chain // 4) % 4 < 2 else "east"
         plan.append((rf"scan_(in|out)\[{chain}\]", side))
+    # The core chain enters at the west strip and leaves at the east one
+    plan.insert(0, (r"scan_in\[32\]", "west"))
     problems = []
     placed = 0
     for name, pin in design["pins"].items():

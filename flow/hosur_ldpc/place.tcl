@@ -39,7 +39,7 @@ foreach inst [scan_flops] {
   }
   dict lappend domains $clock $inst
 }
-stitch_chain {scan_in[32]} {scan_out[32]} [end_off_synchronizer [chain_order [dict get $domains core_clk]]]
+stitch_chain {scan_in[32]} {scan_out[32]} [end_off_synchronizer [strip_chain_order [dict get $domains core_clk]]]
 stitch_chain {scan_in[33]} {scan_out[33]} [end_off_synchronizer [chain_order [dict get $domains apb_clk]]]
 
 # Repeat the buses in the channels at the height of their bands

@@ -130,8 +130,9 @@ set center [to_um [$die yCenter]]
 set engine_height [to_um [[[lindex [macro_insts $engine] 0] getMaster] getHeight]]
 
 # Scan ports at the end of the center channel nearer their chain: engines in the
-# two west columns to the west, the others and the core chain to the east, the APB
-# chain to the south beside the APB pins
+# two west columns to the west, the others to the east, and the APB chain to the south
+# beside the APB pins. The core chain runs down the west strip and up the east one, so
+# its input is to the west and its output to the east.
 set west_scan {}
 set east_scan {}
 set south_scan {}
@@ -139,7 +140,7 @@ foreach name [concat [port_names scan_in*] [port_names scan_out*]] {
   set chain [lindex [regexp -all -inline {[0-9]+} $name] end]
   if {$chain == 33} {
     lappend south_scan $name
-  } elseif {$chain < 32 && ($chain / 4) % 4 < 2} {
+  } elseif {($chain < 32 && ($chain / 4) % 4 < 2) || $name eq "scan_in\[32\]"} {
     lappend west_scan $name
   } else {
     lappend east_scan $name

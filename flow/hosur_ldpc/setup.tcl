@@ -100,15 +100,42 @@ proc engine_bus_nets {patterns} {
 # Units that belong to each strip, by instance name. The registers that retime the
 # configuration and idle buses between the strips stand beside the strip that reads them,
 # since the channels hold only repeaters and clock buffers, so the die crossing gets the
-# whole cycle ahead of them.
+# whole cycle ahead of them. The core reset synchronizer stands in the west strip beside
+# the core_rst_n pin at the west end of the center channel.
 set strip_units {
-  west {u_dispatcher.* middle_threshold* middle_max_iter*}
+  west {u_dispatcher.* middle_threshold* middle_max_iter* u_core_reset_sync.*}
   east {u_collector.* u_engine_counters.* u_cdc_handshake.* u_apb_regs.* u_apb_reset_sync.* middle_idle*}
 }
 
 # Registers at either end of the buses between the strips, which stand in the lower row's
 # band so that those buses cross the engines in it
 set strip_crossings {u_dispatcher.engine_idle* middle_* u_engine_counters.cfg_threshold* u_engine_counters.cfg_max_iter*}
+
+# Order the core chain down the west strip and up the east strip, each row in a snake,
+# so that it crosses the engines once, from the strip whose clock arrives first to the
+# one whose clock arrives later. The split is at the die's middle, since the strips
+# hold unequal numbers of flops.
+proc strip_chain_order {flops {bin 5.4}} {
+  set middle [to_um [[[block] getDieArea] xCenter]]
+  set sides [dict create west {} east {}]
+  foreach inst $flops {
+    lassign [inst_center $inst] x y
+    set row [expr {int(floor($y / $bin))}]
+    set along [expr {($row % 2) ? -$x : $x}]
+    if {$x < $middle} {
+      dict lappend sides west [list $inst [expr {-$row}] $along]
+    } else {
+      dict lappend sides east [list $inst $row [expr {-$along}]]
+    }
+  }
+  set order {}
+  foreach side {west east} {
+    foreach entry [lsort -integer -index 1 [lsort -real -index 2 [dict get $sides $side]]] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
+}
 
 proc is_engine {inst} {
   return [expr {[[$inst getMaster] getName] eq $::engine}]
