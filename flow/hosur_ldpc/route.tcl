@@ -13,6 +13,28 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 set route_dir [stage_dir route]
 
+# The technology LEF gives the cut layers no resistance, so extraction counted the vias
+# as free, and in run R3 the flow read the worst scan hop across the die 76 ps earlier
+# than sign-off. Give each
+# cut layer the platform's resistance per via from its wire model (kilohms there, ohms
+# in the database), so that the repairs on extracted wires see them.
+proc set_via_resistances {} {
+  set model [open $::platform_dir/setRC.tcl]
+  set count 0
+  foreach line [split [read $model] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$value * 1000.0}]
+      puts [format "flow: %s %.1f ohm a via" $layer [expr {$value * 1000.0}]]
+      incr count
+    }
+  }
+  close $model
+  if {$count == 0} {
+    error "flow: the platform's wire model gives no via resistance"
+  }
+}
+set_via_resistances
+
 # Route globally over the engines' bands. Global routing fails on overflow of the real
 # capacity; the report lists edges over the derated capacity.
 file delete $route_dir/congestion.rpt
