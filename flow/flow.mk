@@ -195,7 +195,13 @@ $(ENGINE)/route/ldpc_engine.png: $(ENGINE)/route/ldpc_engine.def flow/common/ima
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1
 	convert $@ -colors 64 PNG8:$@
 
-pictures: $(ENGINE)/place/ldpc_engine.png $(ENGINE)/route/ldpc_engine.png $(TOP)/place/hosur_ldpc.png
+$(TOP)/route/hosur_ldpc.png: $(TOP)/route/hosur_ldpc.def $(ENGINE)/abstract/ldpc_engine.lef flow/common/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=480 IMAGE_LEFS="$(ENGINE)/abstract/ldpc_engine.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1
+	convert $@ -colors 64 PNG8:$@
+
+pictures: $(ENGINE)/place/ldpc_engine.png $(ENGINE)/route/ldpc_engine.png $(TOP)/place/hosur_ldpc.png \
+          $(TOP)/route/hosur_ldpc.png
 
 # Floorplan and scan targets of both placed levels
 check-floorplan: $(ENGINE)/place/ldpc_engine.def $(TOP)/place/hosur_ldpc.def
