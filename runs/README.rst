@@ -24,6 +24,7 @@ P4    hosur_ldpc   c0930e8   placement  +24.3     0         n/a       3,649 edge
 R1    ldpc_engine  565501d   route      +20.9     0         +1.5      8 edges     0      43,227       r1_
 R2    ldpc_engine  5c04926   route      +18.1     0         +4.7      782 edges   0      43,227       r2_
 R3    hosur_ldpc   c7fc8e1   route      +13.8     0         +9.2      7 edges     0      406,720      r3_
+R4    hosur_ldpc   a527b7b   route      +27.9     0         +9.5      5 edges     0      406,720      r4_
 ====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
@@ -35,6 +36,7 @@ R3    hosur_ldpc   c7fc8e1   route      +13.8     0         +9.2      7 edges   
 .. _r1: r1_engine_route.rst
 .. _r2: r2_engine_grid.rst
 .. _r3: r3_top_route.rst
+.. _r4: r4_top_route.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
