@@ -53,3 +53,14 @@ clock-slew:
 	@if grep -n -e "-clock_path" -e "set_max_transition" constraints/*.sdc; then \
 	  echo "error: the constraints limit slew, and no script measures the clock tree against it"; exit 1; fi
 	@echo "clock-slew: the constraints set no clock-path slew limit"
+
+# Bump feed points of the top's sign-off configuration, from the power stage
+BUMP_FEEDS := $(BUILD_DIR)/hosur_ldpc/power/bump_feeds.txt
+BUMP_NOTE := 40 um bumps in a VDD and VSS checkerboard, three points on each M9 strap under a 16 um pad
+
+.PHONY: bump-sources bump-sources-check
+bump-sources: $(BUILD_DIR)/hosur_ldpc/power/hosur_ldpc.odb
+	python3 scripts/bump_sources.py $(BUMP_FEEDS) signoff/hosur_ldpc.toml --note "$(BUMP_NOTE)"
+
+bump-sources-check: $(BUILD_DIR)/hosur_ldpc/power/hosur_ldpc.odb
+	python3 scripts/bump_sources.py $(BUMP_FEEDS) signoff/hosur_ldpc.toml --note "$(BUMP_NOTE)" --check

@@ -64,10 +64,11 @@ foreach cover $engine_covers {
   odb::dbObstruction_destroy $cover
 }
 
-# Feed the grid at flip-chip bumps on a 60 um pitch, the copper-pillar pitch of a fine-pitch
-# controller die, with VDD and VSS alternating in a checkerboard. Each bump's 16 um pad
-# feeds the M9 straps of its net that it covers, at both ends and the middle of the pad.
-set bump_pitch 60.0
+# Feed the grid at flip-chip bumps on a 40 um pitch, with VDD and VSS alternating in a
+# checkerboard. Each bump's 16 um pad feeds the M9 straps of its net that it covers, at both
+# ends and the middle of the pad. The engines draw about 1.6 W/mm2, and at a 60 um pitch the
+# top's own cells already saw 1.2% of drop, most of the top's 2% share.
+set bump_pitch 40.0
 set pad_size 16.0
 
 proc strap_centers {net_name layer_name} {
