@@ -140,7 +140,7 @@ bench-top:
 	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).bench
 
 # Own checks
-check: check-cells check-floorplan check-route check-targets check-targets-selftest flat-timing bump-sources-check \
+check: check-cells check-floorplan check-route check-targets check-targets-selftest flat-timing bump-sources-check check-memory-vias top-ir \
        scan-shift-engine scan-shift-top scan-shift-selftest xcheck xcheck-top-netlist xcheck-selftest
 
 # Router violations and negative routed slack that signoff/pending does not list

@@ -64,3 +64,22 @@ bump-sources: $(BUILD_DIR)/hosur_ldpc/power/hosur_ldpc.odb
 
 bump-sources-check: $(BUILD_DIR)/hosur_ldpc/power/hosur_ldpc.odb
 	python3 scripts/bump_sources.py $(BUMP_FEEDS) signoff/hosur_ldpc.toml --note "$(BUMP_NOTE)" --check
+
+# Power vias on the memories' supply bars inside the engine, which the top's deck judges alone
+.PHONY: check-memory-vias top-ir
+check-memory-vias: $(ROUTED_ENGINE).gds $(ROUTED_ENGINE).def
+	python3 scripts/check_memory_vias.py --gds $(ROUTED_ENGINE).gds --def $(ROUTED_ENGINE).def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+	python3 scripts/check_memory_vias.py --selftest --gds $(ROUTED_ENGINE).gds --def $(ROUTED_ENGINE).def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+	rm -f $(ROUTED_ENGINE)_selftest.gds
+
+# Static drop of the top with each engine's power from its recorded sign-off run, drawn
+# along its supply pins
+ENGINE_POWER_MW = $(shell awk -F, '$$1 == "ldpc_engine" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+top-ir: $(ROUTED_TOP).def $(ROUTED_TOP).spef $(BUILD_DIR)/hosur_ldpc/power/hosur_ldpc.odb scripts/top_ir.tcl
+	@test -n "$(ENGINE_POWER_MW)" || { echo "top_ir: runs/signoff.csv gives no engine power"; exit 1; }
+	IR_ENGINE_MW=$(ENGINE_POWER_MW) timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit scripts/top_ir.tcl > $(BUILD_DIR)/hosur_ldpc/top_ir.log 2>&1; status=$$?; \
+	  grep "^top_ir\|^figure" $(BUILD_DIR)/hosur_ldpc/top_ir.log; \
+	  test $$status -eq 0 || { tail -5 $(BUILD_DIR)/hosur_ldpc/top_ir.log; exit 1; }
