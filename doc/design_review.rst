@@ -127,9 +127,11 @@ First review
        reach 2.9 to 3.8% with one feed point per bump, above its 2% share.
      - Six fakeram7_256x256 per engine (9 mW), and the top grid fed at
        pad-sized regions on the bump pitch.
-     - Sign-off IR check at both levels, with the top fed at 60 um bumps
-       and 1.5 mW on every macro: 0.968% in the engine (run R2), and a
-       pass under 2% at the top (run R3).
+     - Sign-off IR check at both levels: 0.968% in the engine (run R2). At
+       the top, fed at 40 um bumps with each engine at the 78.7 mW of its
+       own run, the top's cells drop 0.74% and the check fails at 2.2% on
+       the way it loads the engine's supply pins; the own drop check
+       ``make top-ir`` gives 0.651% (run R5).
    * - R9
      - Low
      - Thirty-two narrow macro columns with 2 um halos left 11,000 um2 of

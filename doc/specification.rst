@@ -700,10 +700,15 @@ strip.
 
 The top grid adds M7 straps that land on the M6 stripes of the engines, and
 M8 and M9 carry power. The grid is fed at pad-sized regions on the bump pitch
-of the controller rather than at every strap. The static IR drop limit of 3%
-per rail is shared as 1% inside the engine and 2% in the top, since the drops
-of the two levels add. Each macro is assumed to draw 1.5 mW, which makes
-9 mW per engine.
+of the controller rather than at every strap: VDD and VSS bumps alternate on
+a 40 um pitch, and each 16 um pad feeds the M9 straps of its net that it
+covers. The static IR drop limit of 3% per rail is shared as 1% inside the
+engine and 2% in the top, since the drops of the two levels add. Each macro
+is assumed to draw 1.5 mW, which makes 9 mW of macro power per engine. Each
+engine draws 78.7 mW at the workload (its sign-off run), about 1.6 W/mm2 over
+the cluster. At a 60 um bump pitch the top's own cells saw 1.2% of drop, and
+at 40 um they see 0.74% (run R5), so the controller's package must offer a
+40 um bump pitch over the cluster.
 
 The placed top (run P3) has a setup slack of +7.8 ps at the slow corner with
 a TNS of 0. Its scan chain 32 has 4,921 flops and chain 33 has 136.

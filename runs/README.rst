@@ -9,7 +9,8 @@ exists. Hold is read from the same placed database with ideal clocks, so it is
 only an early sign of the hold work left for the clock tree stage. Overflow is
 the global-route estimate against capacity derated by 25%. Route runs give the
 extracted slack of the flow (R2 from sign-off), hold at the fast corner, and
-the router's violation count. Sign-off excerpts stand in signoff_*.txt.
+the router's violation count; run R5 gives sign-off's figures on the layout of
+R4. Sign-off excerpts stand in signoff_*.txt.
 
 ====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
 Run   Level        Commit    Stage      WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Die (um2)    Record
@@ -25,6 +26,7 @@ R1    ldpc_engine  565501d   route      +20.9     0         +1.5      8 edges   
 R2    ldpc_engine  5c04926   route      +18.1     0         +4.7      782 edges   0      43,227       r2_
 R3    hosur_ldpc   c7fc8e1   route      +13.8     0         +9.2      7 edges     0      406,720      r3_
 R4    hosur_ldpc   a527b7b   route      +27.9     0         +9.5      5 edges     0      406,720      r4_
+R5    hosur_ldpc   632622b   sign-off   +21.0     0         +9.6      5 edges     0      406,720      r5_
 ====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
@@ -37,6 +39,7 @@ R4    hosur_ldpc   a527b7b   route      +27.9     0         +9.5      5 edges   
 .. _r2: r2_engine_grid.rst
 .. _r3: r3_top_route.rst
 .. _r4: r4_top_route.rst
+.. _r5: r5_top_signoff.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
