@@ -80,3 +80,8 @@ max = 6.0
 [[goal]]
 figure = "bench_peak_iterations"
 min = 20
+
+# Outline fixed at RTL freeze: two rows of four engines, 12 um channels, 776.88 x 523.53 um
+[[goal]]
+figure = "die_area_um2"
+max = 406720

@@ -30,3 +30,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline fixed at RTL freeze: 62% utilization, 169.776 x 254.61 um
+[[goal]]
+figure = "die_area_um2"
+max = 43227
