@@ -10,6 +10,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/sim_checks.mk
+include flow/signoff.mk
+include flow/handoff.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
@@ -184,14 +186,5 @@ ci:
 	  echo "CI $$result $$step $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$failed
-
-# Whole sign-off runs, engine first
-signoff: signoff-engine signoff-top
-
-signoff-engine:
-	signoff run signoff/$(ENGINE_LEVEL).toml -j $(THREADS)
-
-signoff-top: signoff-engine
-	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS)
 
 FORCE:
