@@ -1,0 +1,425 @@
+============================
+HOSUR-LDPC integration notes
+============================
+
+``hosur_ldpc`` is a hard block of 776.88 x 523.53 um in ASAP7 that you place
+once in the SSD controller. It contains eight hardened ``ldpc_engine`` blocks
+in two rows of four, with the cluster logic in a west and an east strip.
+Its signal pins lie on the west, east and south edges. It has one supply
+domain (VDD and VSS), whose pins are M9 straps fed from bumps above the block,
+and it owns every routing layer up to M9 over its outline. The behavior of
+the ports is given in the HOSUR-LDPC interface, and the design in the
+HOSUR-LDPC specification.
+
+Figures in these notes come from the routed layout of run R4 (commit a527b7b)
+as sign-off judged it in run R5 (commit 632622b), unless another run is named.
+The block is not signed off. Run R5 ended SIGNOFF OPEN with two checks open,
+which are listed in `Open items`_.
+
+Outline and pins
+================
+
+==================  ================================================
+Item                Value
+==================  ================================================
+Die                 776.88 x 523.53 um (406,720 um2), origin at the lower left corner
+Signal pins         560, none on the north edge
+Pin shapes          0.024 um wide, reaching 0.4 um in from the die edge
+West and east pins  M4
+South pins          M5
+Supply pins         VDD and VSS straps on M9 over the whole die (see `Power`_)
+==================  ================================================
+
+The tables give the pin centers in um from the die's lower left corner, as
+y on the west and east edges and as x on the south edge. Within each bus the
+bit index rises with the coordinate. The coordinates are read from the routed
+DEF of run R4, and the abstract of the same run has the same shapes.
+
+West edge (x = 0 to 0.4 um):
+
+=========================================  =========  ========  ========
+Pins                                       Direction  From y    To y
+=========================================  =========  ========  ========
+``s_axis_tdata[0:137]``                    in         85.452    254.172
+``scan_in[0:7]``, ``scan_in[16:23]``       in         256.428   260.988
+``core_rst_n``                             in         261.276
+``core_clk``                               in         261.612
+``scan_en``                                in         261.900
+``scan_in[32]``                            in         262.236
+``scan_out[0:7]``, ``scan_out[16:23]``     out        262.524   267.084
+``s_axis_tdata[138:255]``                  in         269.388   414.492
+``s_axis_tlast``                           in         415.740
+``s_axis_tready``                          out        416.940
+``s_axis_tuser[0:15]``                     in         418.188   436.812
+``s_axis_tvalid``                          in         438.060
+=========================================  =========  ========  ========
+
+East edge (x = 776.48 to 776.88 um):
+
+=========================================  =========  ========  ========
+Pins                                       Direction  From y    To y
+=========================================  =========  ========  ========
+``m_axis_tdata[0:65]``                     out        86.124    253.500
+``scan_in[8:15]``, ``scan_in[24:31]``      in         256.428   261.420
+``scan_out[8:15]``, ``scan_out[24:32]``    out        261.756   267.084
+``m_axis_tdata[66:127]``                   out        270.108   429.516
+``m_axis_tlast``                           out        432.108
+``m_axis_tready``                          in         434.748
+``m_axis_tvalid``                          out        437.340
+=========================================  =========  ========  ========
+
+South edge (y = 0 to 0.4 um):
+
+=========================================  =========  ========  ========
+Pins                                       Direction  From x    To x
+=========================================  =========  ========  ========
+``apb_clk``                                in         717.180
+``apb_rst_n``                              in         717.756
+``apb_paddr[0:11]``                        in         718.380   726.012
+``apb_penable``                            in         726.588
+``apb_prdata[0:31]``                       out        727.212   748.236
+``apb_pready``                             out        748.860
+``apb_psel``                               in         749.436
+``apb_pslverr``                            out        750.060
+``apb_pwdata[0:31]``                       in         750.636   772.092
+``apb_pwrite``                             in         772.668
+``scan_in[33]``                            in         773.292
+``scan_out[33]``                           out        774.588
+=========================================  =========  ========  ========
+
+Clocks
+======
+
+==============  ========================  ===================  ==============  ==========================
+Clock           Pin                       Functional mode      Shift mode      Uncertainty, setup / hold
+==============  ========================  ===================  ==============  ==========================
+``core_clk``    west edge, y = 261.612    0.709 ns (1.41 GHz)  5 ns (200 MHz)  21 ps / 8 ps
+``apb_clk``     south edge, x = 717.180   10 ns (100 MHz)      5 ns (200 MHz)  300 ps / 8 ps
+==============  ========================  ===================  ==============  ==========================
+
+The two clocks are asynchronous. Only the register handshake and the reset
+synchronizers join the domains, and each crossing path is bounded by one
+period of the receiving clock, with no hold check.
+
+Both trees start at the cluster's clock pins. The routed clock-tree reports
+of run R4 give this insertion delay to the registers outside the engines, in
+ps. The reports cover the slow and the fast corner only, and the typical
+corner is not measured there.
+
+==============  ======  =========  =====  ========  ======  =====
+Clock           Corner  Registers  Mean   Earliest  Latest  Skew
+==============  ======  =========  =====  ========  ======  =====
+``core_clk``    slow    4,948      526.7  520.6     536.9   16.3
+``core_clk``    fast    4,948      333.1  326.3     340.6   14.3
+``apb_clk``     slow    136        69.5   68.6      70.1    1.5
+``apb_clk``     fast    136        40.7   39.7      41.4    1.7
+==============  ======  =========  =====  ========  ======  =====
+
+``core_clk`` reaches the clock pins of the eight engines at 293.9 to 301.9 ps
+(slow) and 189.9 to 194.4 ps (fast). With the engines' internal insertion of
+205.0 ps (slow) and 137.6 ps (fast) from their timing views, the engines'
+registers are clocked 19.8 to 27.8 ps (slow) and 1.1 to 5.5 ps (fast) ahead
+of the mean of the registers outside them (same reports).
+
+The port budgets count from the mean clock arrival at the cluster's
+registers, not from the clock pin. The constraints take as reference the
+register whose arrival lies nearest that mean at every corner. Sign-off
+extracts the layout afresh and read these mean arrivals in run R5, in ps:
+
+==============  =====  =====  =====
+Clock           SS     TT     FF
+==============  =====  =====  =====
+``core_clk``    538.9  415.5  345.1
+``apb_clk``     70.7   52.1   41.3
+==============  =====  =====  =====
+
+For a budget to hold as given, clock the chip's registers at the far end of
+a port at the cluster's mean arrival, about 539 ps (SS) after the clock edge
+reaches the ``core_clk`` pin. Where your registers are clocked earlier or later, the
+difference comes off or adds to the budget. The cluster's port registers lie
+within 9.8 ps (slow) and 6.7 ps (fast) of the mean (clock-tree reports of
+run R4).
+
+Port budgets
+============
+
+Each budget below is the maximum delay outside the cluster, for inputs from
+the chip's launching register to the pin and for outputs from the pin to the
+chip's capturing register. The minimum delays are 0. The constraints drive the
+inputs with BUFx4_ASAP7_75t_L, load the outputs with 10 fF and derate cells
+and nets by 5% early and late. Inputs are registered next to their pins and
+outputs come from flops.
+
+=========================================  ==========  ============  ============
+Ports                                      Clock       Functional    Shift
+=========================================  ==========  ============  ============
+``s_axis_*``                               core_clk    355 ps        2.5 ns
+``m_axis_*``                               core_clk    284 ps        2.0 ns
+``apb_p*``                                 apb_clk     4.5 ns        2.25 ns
+``scan_in[0:32]``, ``scan_out[0:32]``      core_clk    213 ps        1.5 ns
+``scan_in[33]``, ``scan_out[33]``          apb_clk     3.0 ns        1.5 ns
+=========================================  ==========  ============  ============
+
+The reset pins have no budget. Their paths to the synchronizers are bounded
+by ``set_max_delay -ignore_clock_latency`` of one period of their clock
+(709 ps for ``core_rst_n`` and 10 ns for ``apb_rst_n`` in functional mode,
+5 ns in shift mode), with no hold check. ``scan_en`` is held by case analysis
+(0 in functional mode, 1 in shift mode) and is not timed.
+
+Sign-off met these budgets in run R5 with the worst slacks below, in ps.
+
+==========  =========  ========  =========  ========  =========  ========
+Mode        SS setup   SS hold   TT setup   TT hold   FF setup   FF hold
+==========  =========  ========  =========  ========  =========  ========
+Functional  +21.0      +29.4     +109.2     +17.1     +156.2     +9.6
+Shift       +2,167.0   +29.4     +2,255.2   +17.1     +2,302.2   +9.6
+==========  =========  ========  =========  ========  =========  ========
+
+The worst setup path runs from ``s_axis_tdata[62]`` into the dispatcher's
+input register. Sign-off times the engines by their timing views. Flat timing
+with all eight engines' netlists and parasitics (``make flat-timing``, run R4)
+gives +13.9 ps of setup at the slow corner and +7.6 ps of hold at the fast
+corner in functional mode, and passes in shift mode.
+
+Resets
+======
+
+Both resets are active low and asynchronous at their pins. Each passes a
+two-stage synchronizer into its domain, and the flops behind it reset
+synchronously. The clock of a domain must therefore run while its reset is
+asserted.
+
+==============  ======================================  =====================================================
+Reset           Minimum length at the pin               Effect when asserted alone
+==============  ======================================  =====================================================
+``core_rst_n``  72 ``core_clk`` cycles and 50 ns        Engines, dispatcher, collector, counters and
+                                                        configuration return to their reset values, and the
+                                                        codewords in the cluster are lost. ``s_axis_tready``
+                                                        and ``m_axis_tvalid`` are low, and a codeword partly
+                                                        sent on m_axis ends without its status beat. An APB
+                                                        access in progress waits for the core.
+``apb_rst_n``   4 ``apb_clk`` cycles                    The APB side returns to idle with ``apb_pready`` and
+                                                        ``apb_pslverr`` low. Configuration and counters keep
+                                                        their values, and both streams go on.
+==============  ======================================  =====================================================
+
+At power-up, assert both, which returns everything to its reset value. The
+specification sets no order between the two, and either may be asserted alone
+at any time. The 50 ns of the core reset let the APB side finish a read
+capture before the core can answer again. In shift mode 72 core cycles last
+360 ns.
+
+Scan
+====
+
+Every flop is a scan flop. The 34 chains each keep to one clock domain and
+shift at 200 MHz while ``scan_en`` is high. ``scan_en`` also drives the test
+enable of the clock gates, which lets the gated flops shift.
+
+========  =======================================  ===========  ==========  ==============  ==============
+Chains    Contents                                 Flops each   Clock       ``scan_in``     ``scan_out``
+========  =======================================  ===========  ==========  ==============  ==============
+0 to 31   Chain c of engine e is chain 4e + c      2,930        core_clk    west edge for   as ``scan_in``
+                                                                            engines 0, 1,
+                                                                            4 and 5, east
+                                                                            edge for the
+                                                                            others
+32        The core clock flops outside the         4,948        core_clk    west edge       east edge
+          engines, down the west strip and up
+          the east
+33        The APB side                             136          apb_clk     south edge      south edge
+========  =======================================  ===========  ==========  ==============  ==============
+
+The lengths come from the scan shift check on the routed netlist of run R4,
+which shifted through all 34 chains and found none that inverts from input to
+output. Shift timing is in `Port budgets`_. Because both modes hold
+``scan_en`` by case analysis, its change between shift and capture is not
+timed. Change it with the clocks stopped or with a margin that your test
+program sets.
+
+Power
+=====
+
+The cluster has one supply domain with the nets VDD and VSS. Its supply pins
+are the M9 straps, 2.0 um wide on a pitch of 6.0 um for each net, VDD and VSS
+alternating every 3.0 um across the die and running from y = 1.071 to
+522.459 um. M8 carries straps of the same width and pitch at right angles to
+them, and M7 carries 0.544 um straps that land on the engines' M6 stripes.
+
+================================  ==============================================  ======
+Power at the workload             Value                                           Run
+================================  ==============================================  ======
+One engine                        78.69 mW                                        R2
+Eight engines                     629.5 mW                                        R5
+Cells outside the engines         27.0 mW                                         R5
+Cluster                           656.5 mW, about 1.6 W/mm2                       R5
+================================  ==============================================  ======
+
+The activity comes from the steady window of the cluster testbench's
+workload run (2,844.5 to 12,339.4 ns), without glitch power. Each engine
+counts at the figure of the engine's sign-off run. The figures are estimates,
+because the record memories count with what their Liberty view and the
+assumed 1.5 mW per macro give.
+
+The specification allows a static drop of 3% per rail. It is shared as 1%
+inside the engine and 2% in the cluster, since the drops of the two levels
+add.
+
+=====================================  =====  ===================  ===================  ======
+Static drop                            Share  VDD                  VSS                  Run
+=====================================  =====  ===================  ===================  ======
+Engine, sign-off                       1%     0.968%               0.932%               R2
+Cluster, ``make top-ir``               2%     0.651%               0.615%               R5
+Cluster, sign-off (open)               2%     2.196% (15.4 mV)     2.178% (15.2 mV)     R5
+=====================================  =====  ===================  ===================  ======
+
+The sign-off figure is open as a fault of the check (see `Open items`_).
+
+The cluster's grid must be fed at flip-chip bumps over the whole die:
+
+=================  ============================================================
+Bumps              Value
+=================  ============================================================
+Pitch              40 um, VDD and VSS alternating in a checkerboard
+Pad                16 um
+Array              20 columns by 13 rows, 260 bumps (130 VDD, 130 VSS)
+Centers            x = 8.44 + 40 i um (i = 0 to 19), y = 21.765 + 40 j um (j = 0 to 12)
+Net                VDD where i + j is even, VSS where it is odd
+=================  ============================================================
+
+Each pad covers two or three M9 straps of its net. At a 60 um pitch the
+cells outside the engines saw 8.7 mV (1.2%) of drop, most of the cluster's 2%
+share, and at 40 um they see 5.2 mV (0.74%) (run R5). The package must
+therefore offer the 40 um pitch over the whole block. The drop analysis holds
+each bump at its ideal voltage, and the package's drop comes on top.
+
+Routing layers
+==============
+
+The cluster's abstract obstructs M1 to M9 over the whole die. Route no chip
+wire over the block on these layers. The supplies reach it from above M9
+through the bumps.
+
+==========  ====================================================================
+Layer       Use inside the cluster
+==========  ====================================================================
+M1 to M5    Cells, rails and stripes, and the engines' internal wiring
+M6          The engines' pins, wiring and supply stripes, and the cluster's buses
+            in each engine's band
+M7          The cluster's top signal layer, and power straps onto the engines
+M8, M9      Power only
+==========  ====================================================================
+
+Each engine routes M1 to M6 and keeps the middle third of its height free of
+M6, where the cluster runs its load and result buses. In the cluster's
+coordinates these bands lie at y = 85.958 to 170.828 um in the lower row and
+y = 352.532 to 437.402 um in the upper row.
+
+Macros
+======
+
+=================  ===============  ==================  ===========
+Instance           Master           Origin (um)         Orientation
+=================  ===============  ==================  ===========
+``u_engine_0``     ``ldpc_engine``  22.704, 1.088       R0
+``u_engine_1``     ``ldpc_engine``  204.480, 1.088      R0
+``u_engine_2``     ``ldpc_engine``  386.256, 1.088      R0
+``u_engine_3``     ``ldpc_engine``  568.032, 1.088      R0
+``u_engine_4``     ``ldpc_engine``  22.704, 267.662     MX
+``u_engine_5``     ``ldpc_engine``  204.480, 267.662    MX
+``u_engine_6``     ``ldpc_engine``  386.256, 267.662    MX
+``u_engine_7``     ``ldpc_engine``  568.032, 267.662    MX
+=================  ===============  ==================  ===========
+
+Each engine is 169.776 x 254.61 um and holds six fakeram7_256x256 record
+memories of 33.25 x 84.0 um, 48 in the cluster. The platform gives this
+memory a LEF and a typical Liberty view but no layout, and the GDS holds
+``fakeram7_256x256`` as an empty cell. Replace it with the memory's layout when
+you merge the chip's GDS. Paths into the memories are timed from the
+typical view with a 10% derate and are estimates. The record banks and their
+mapping are described in the HOSUR-LDPC memory map.
+
+Hand-off views
+==============
+
+``make handoff`` gathers the views of each level under
+``build/handoff/LEVEL/``, where LEVEL is ``hosur_ldpc`` or ``ldpc_engine``. You
+need the ``hosur_ldpc`` set to integrate the block. The engine set serves flat
+timing.
+
+=====================  ==============================================  ==================================================
+View                   Content                                         How to read it
+=====================  ==============================================  ==================================================
+Routed GDS             The level's layout, with the engines' layouts   Read it with the ASAP7 layer map. The top cell
+                       placed inside the cluster's                     has the level's name
+Netlist                The routed Verilog netlist, with the engines    Read it with the ASAP7 cells, and with the engine's
+                       as instances of ``ldpc_engine``                 netlist for flat timing
+SPEF                   One file for each of the slow, typical and      ``read_spef -corner`` for each corner, and
+                       fast corners                                    ``-path`` for each engine instance in flat timing
+LEF                    The abstract, with its pins and obstructions    After the ASAP7 technology LEF
+Liberty                One timing view for each of the slow, typical   One view per corner. Each is written in a separate
+                       and fast corners                                session, without a driving cell on the inputs
+SDC                    One file per mode (functional and shift),       Plain SDC in ps and fF. The reference registers
+                       written from the routed timing session          and the budgets stand as numbers, and no helper
+                                                                       is needed
+Manifest               The sha256 of each file of the set, and the     Compare the sha256 with your copies before use
+                       commit that built it
+=====================  ==============================================  ==================================================
+
+ASAP7 has one set of RC rules. The corners therefore differ in the cells'
+timing and not in the wires' parasitics (sign-off's note in run R5). No
+hand-off set had been written when these notes were last revised, and none of
+its files has been read back.
+
+Open items
+==========
+
+Sign-off run R5 left two checks open, both listed as faults of the check
+itself, each with a project check in its place:
+
+===================  ======================================================  ==========================================
+Open check           What sign-off saw                                       What stands in
+===================  ======================================================  ==========================================
+``hosur_ldpc:drc``   448 M4.S.2 and 720 M4.W.3 markers at the engine's        ``make check-memory-vias`` finds all 18,069
+                     power vias on the memories' supply bars, which the       grid vias inside the memories on their bars
+                     deck judges alone because it does not draw the
+                     memories inside the engine
+``hosur_ldpc:ir``    2.196% (VDD) with each engine's current drawn at the     ``make top-ir``, with the current drawn
+                     middle of its 170 um M6 supply pins                      along the pins, gives 0.651% and 0.615%
+===================  ======================================================  ==========================================
+
+These weaknesses are known:
+
+* The engine's benches catch 29 of 30 mutants (run R2). The survivor, in
+  ``merge_sorter``, changes no output on any record the engine can hold.
+  The cluster's benches catch 28 of 30 (run R5), and the two survivors lie in
+  ``merge_sorter`` (line 80, in ``u_engine_7``) and in ``cdc_handshake``
+  (line 100).
+* The engine's drop of 0.968% leaves 0.03 points to its 1% share.
+* The engine's flow extracts with vias free of resistance. Sign-off, which
+  gives the vias their resistance, passes the engine with +18.1 ps of setup
+  slack.
+
+What was not checked
+--------------------
+
+* Clock insertion at the typical corner in the clock-tree reports, and flat
+  timing at the typical corner.
+* Whether the engine's timing views match its layout, and whether the budgets
+  of the two levels match. Sign-off does not judge either, and flat timing at
+  the slow and fast corners stands in.
+* The timing of the change of ``scan_en``. No test patterns and no fault
+  coverage have been produced.
+* Dynamic drop, electromigration (ASAP7 gives no current limits) and the
+  package. The static drop assumes ideal supplies at the bumps.
+* Devices in LVS. ASAP7 has no LVS deck. Sign-off traced metal and vias to
+  the cells' pins, and the engines only to their pins at the cluster level.
+* The whole rule deck. It ran on 827 of the cluster's 4,134 windows (run R5)
+  and 89 of the engine's 442, as sign-off samples them, and no other seed was
+  run. ASAP7 has no antenna rules.
+* The data stability, Gray coding and pulse widths of the clock crossings,
+  which sign-off checks by structure only. 73 of 17,617 compare points of the
+  cluster's RTL check rest on 20,000 random cycles rather than a proof.
+* Equivalence with ``scan_en`` high. Both levels are proved with ``scan_en``
+  at 0 and without the scan outputs, which the scan shift check covers.
+* The hand-off views themselves (see `Hand-off views`_).
