@@ -36,12 +36,26 @@ foreach inst [macro_insts $engine] {
   }
 }
 
+# Repeat the M7 straps on the engines' pitch, so that every engine meets them at the same
+# places, with one VDD and VSS pair either side of the middle of its supply pins. The drop
+# analysis draws each engine's current at the middle of each pin shape (run R6).
+set engine_columns [lsort -integer -unique [lmap inst [macro_insts $engine] {[$inst getBBox] xMin}]]
+set engine_pitch [to_um [expr {[lindex $engine_columns 1] - [lindex $engine_columns 0]}]]
+set engine_width [to_um [[[lindex [macro_insts $engine] 0] getBBox] dx]]
+set m7_width 0.544
+set m7_spacing 0.352
+set m7_pitch [expr {$engine_pitch / round($engine_pitch / 10.8)}]
+set stripe_middle [expr {[to_um [lindex $engine_columns 0]] + $engine_width / 2.0}]
+set first_strap [expr {$stripe_middle - ($m7_spacing + $m7_width) / 2.0}]
+set m7_offset [expr {fmod($first_strap - [to_um [[[block] getCoreArea] xMin]], $m7_pitch)}]
+puts [format "flow: M7 straps every %.3f um from %.3f um, a pair about each engine's middle" $m7_pitch $m7_offset]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 # Cover two thirds of M8 and M9 with straps of their widest width, since the bumps feed
 # the engines' current through these thin layers
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
