@@ -101,10 +101,15 @@ proc engine_bus_nets {patterns} {
 # configuration and idle buses between the strips stand beside the strip that reads them,
 # since the channels hold only repeaters and clock buffers, so the die crossing gets the
 # whole cycle ahead of them. The core reset synchronizer stands in the west strip beside
-# the core_rst_n pin at the west end of the center channel.
+# the core_rst_n pin at the west end of the center channel, and so do the reset
+# registers behind it, up to the last stage of each strip's own. Left free, the first
+# stage went to the east strip in one run and to the west in the next, and the
+# dispatcher's reset then crossed the die twice in one cycle (run R6).
 set strip_units {
-  west {u_dispatcher.* middle_threshold* middle_max_iter* u_core_reset_sync.*}
-  east {u_collector.* u_engine_counters.* u_cdc_handshake.* u_apb_regs.* u_apb_reset_sync.* middle_idle*}
+  west {u_dispatcher.* middle_threshold* middle_max_iter* u_core_reset_sync.* top_reset_n* dispatcher_reset_n*
+        engine_reset_n*}
+  east {u_collector.* u_engine_counters.* u_cdc_handshake.* u_apb_regs.* u_apb_reset_sync.* middle_idle*
+        collector_reset_n* counters_reset_n*}
 }
 
 # Registers at either end of the buses between the strips, which stand in the lower row's
