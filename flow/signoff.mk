@@ -1,11 +1,62 @@
-# Whole sign-off runs, engine first
+# Whole sign-off of both levels
 
-.PHONY: signoff signoff-engine signoff-top
+SIGNOFF ?= signoff
+SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff
+SIGNOFF_ENGINE_BUILD ?= engine-route engine-gds engine-views
+SIGNOFF_TOP_BUILD ?= top-route top-gds top-views
+SIGNOFF_CHECKS ?= check
 
-signoff: signoff-engine signoff-top
+.PHONY: signoff signoff-layouts signoff-engine signoff-top
+
+# Run one level's whole sign-off, keep its output in a log beside its report, and pass on
+# PASS or OPEN alone. A run that ends without a verdict line failed to run.
+define run_signoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $(1) from signoff/$(1).toml, output in $(SIGNOFF_LOGS)/$(1).log"
+	@rm -f $(SIGNOFF_LOGS)/$(1).status
+	@{ $(SIGNOFF) run signoff/$(1).toml -j $(THREADS); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 \
+	  | tee $(SIGNOFF_LOGS)/$(1).log
+	@status=$$(cat $(SIGNOFF_LOGS)/$(1).status 2>/dev/null || echo missing); \
+	  verdict=$$(grep -a "^SIGNOFF " $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS "*|"SIGNOFF OPEN "*) test "$$status" = 0 || { echo "signoff: $(1) ended with exit $$status"; exit 1; } ;; \
+	    "") echo "signoff: $(1) gave no verdict (exit $$status)"; exit 1 ;; \
+	    *) echo "signoff: $(1) failed: $$verdict"; exit 1 ;; \
+	  esac
+endef
 
 signoff-engine:
-	signoff run signoff/$(ENGINE_LEVEL).toml -j $(THREADS)
+	$(call run_signoff,$(ENGINE_LEVEL))
 
-signoff-top: signoff-engine
-	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS)
+signoff-top:
+	$(call run_signoff,$(TOP_LEVEL))
+
+# Build the engine and then the top in make calls of their own, since the top's synthesis
+# stamp takes the engine's view into account only when make starts with that view present
+signoff-layouts:
+	$(MAKE) --no-print-directory $(SIGNOFF_ENGINE_BUILD)
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP_BUILD)
+
+# Layouts, then one whole sign-off at a time and the own checks. A failed build stops
+# the target, since nothing after it would judge the current layouts. The sign-off runs
+# and the checks all run, and the target fails if any of them failed.
+signoff:
+	@echo "signoff: building the layouts, log in $(SIGNOFF_LOGS)/layouts.log"
+	@mkdir -p $(SIGNOFF_LOGS); { $(MAKE) --no-print-directory signoff-layouts; echo $$? > $(SIGNOFF_LOGS)/layouts.status; } 2>&1 \
+	  | tee $(SIGNOFF_LOGS)/layouts.log
+	@test "$$(cat $(SIGNOFF_LOGS)/layouts.status)" = 0 || { echo "signoff: FAIL, the layouts were not built"; exit 1; }
+	@failed=""; \
+	  for step in signoff-engine signoff-top; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	  echo "signoff: own checks ($(SIGNOFF_CHECKS)), log in $(SIGNOFF_LOGS)/check.log"; \
+	  { $(MAKE) --no-print-directory $(SIGNOFF_CHECKS); echo $$? > $(SIGNOFF_LOGS)/check.status; } 2>&1 \
+	    | tee $(SIGNOFF_LOGS)/check.log; \
+	  test "$$(cat $(SIGNOFF_LOGS)/check.status)" = 0 || failed="$$failed $(SIGNOFF_CHECKS)"; \
+	  for level in $(ENGINE_LEVEL) $(TOP_LEVEL); do \
+	    verdict=$$(grep -a "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log 2>/dev/null | tail -n 1); \
+	    echo "signoff: $$level: $${verdict:-no verdict}"; \
+	    test -n "$$verdict" || failed="$$failed $$level"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	  echo "signoff: PASS, both levels PASS or OPEN on pending rows, own checks pass"
