@@ -13,11 +13,11 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 set route_dir [stage_dir route]
 
-# The technology LEF gives the cut layers no resistance, so extraction counted the vias
-# as free, and in run R3 the flow read the worst scan hop across the die 76 ps earlier
-# than sign-off. Give each
-# cut layer the platform's resistance per via from its wire model (kilohms there, ohms
-# in the database), so that the repairs on extracted wires see them.
+# The technology LEF gives the cut layers no resistance. Give each cut layer the
+# platform's resistance per via from its wire model (kilohms there, ohms in the
+# database), which the drop analysis at the end of this stage counts. The router's
+# extraction takes its resistance from the rules file alone and leaves these out, so its
+# wires stay short of sign-off's by the vias (run R6).
 proc set_via_resistances {} {
   set model [open $::platform_dir/setRC.tcl]
   set count 0
