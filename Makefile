@@ -132,14 +132,16 @@ equiv-top: $(TOP_LAST_NETLIST)
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_RUN) $(TOP_LEVEL) $(TOP_LAST_NETLIST) \
 	  $(BUILD_DIR)/$(TOP_LEVEL)/synth/files.txt $(BUILD_DIR)/$(TOP_LEVEL)/equiv $(ENGINE_LEVEL)
 
-# Testbench on the RTL, at each level
+# Testbench on the RTL and its coverage, at each level
+BENCH_CHECKS := lock,design,bench,coverage
+
 bench: bench-engine bench-top
 
 bench-engine:
-	signoff run signoff/$(ENGINE_LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(ENGINE_LEVEL).bench
+	signoff run signoff/$(ENGINE_LEVEL).toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD_DIR)/signoff/$(ENGINE_LEVEL).bench
 
 bench-top:
-	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).bench
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).bench
 
 # Own checks
 check: check-cells check-floorplan check-route check-targets check-targets-selftest flat-timing bump-sources-check check-memory-vias top-ir \
@@ -173,18 +175,97 @@ mutants-engine:
 mutants-top:
 	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only mutants --out $(BUILD_DIR)/signoff/$(TOP_LEVEL).mutants
 
-# Every step of CI, reported one by one, and failed if any failed. A mutants step that
-# ends open on a listed pending row passes.
-CI_STEPS ?= model bench covers mutants synth place-engine engine-route engine-gds engine-views place-top \
-            top-route top-gds top-views early-engine early-top check equiv
+# Every step of CI, each with its own log in build/ci and one line when it ends. A
+# mutants step that ends open on a listed pending row passes.
+CI_STEPS ?= model bench-engine bench-top covers mutants-engine mutants-top synth place-engine engine-route \
+            engine-gds engine-views place-top top-route top-gds top-views early-engine early-top check equiv
+CI_DIR := $(BUILD_DIR)/ci
+CI_TARGETS := $(addprefix ci-,$(CI_STEPS))
 
+.PHONY: $(CI_TARGETS)
+
+# Run the steps side by side, and fail if any failed
 ci:
-	@failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; failed=1; fi; \
-	  echo "CI $$result $$step $$(( $$(date +%s) - start )) s"; \
-	done; \
-	exit $$failed
+	@echo "ci: $(words $(CI_STEPS)) steps, logs in $(CI_DIR)"
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); start=$$(date +%s); \
+	  $(MAKE) --no-print-directory --output-sync=target -j $(words $(CI_STEPS)) $(CI_TARGETS); \
+	  wall=$$(( $$(date +%s) - start )); \
+	  failed=0; seconds=0; \
+	  for step in $(CI_STEPS); do \
+	    line=$$(tail -n 1 $(CI_DIR)/$$step.log 2>/dev/null); \
+	    case $$line in "CI PASS "*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	    seconds=$$(( seconds + $$(echo "$$line" | awk '$$1 == "CI" { print $$4 + 0 }') + 0 )); \
+	  done; \
+	  echo "ci: $$failed of $(words $(CI_STEPS)) steps failed, $$wall s wall time, $$seconds s of steps"; \
+	  test $$failed -eq 0
+
+# Order of the steps. A step waits only for the steps in CI_STEPS that make its inputs,
+# so everything but the layout runs beside it. A failed step does not hold back the steps
+# behind it, which then fail on their own.
+ci_steps = $(filter $(addprefix ci-,$(1)),$(CI_TARGETS))
+
+ci-mutants-engine: $(call ci_steps,bench-engine)
+ci-covers: $(call ci_steps,bench-top)
+ci-place-engine: $(call ci_steps,synth)
+ci-engine-route: $(call ci_steps,place-engine)
+ci-engine-gds ci-engine-views: $(call ci_steps,engine-route)
+ci-place-top: $(call ci_steps,engine-views)
+ci-top-route: $(call ci_steps,place-top)
+ci-top-gds: $(call ci_steps,top-route engine-gds)
+ci-top-views: $(call ci_steps,top-route)
+ci-early-engine: $(call ci_steps,place-engine mutants-engine)
+ci-early-top: $(call ci_steps,place-top)
+ci-check: $(call ci_steps,top-route engine-gds)
+ci-equiv: $(call ci_steps,top-views)
+
+# Threads and make jobs of each step, about 15 threads in all. The layout stages keep the
+# default THREADS of 4, so that they repeat the layouts of a serial run.
+CI_THREADS_model := 1
+CI_THREADS_bench-engine := 2
+CI_THREADS_bench-top := 2
+CI_THREADS_mutants-engine := 3
+CI_THREADS_mutants-top := 4
+CI_THREADS_early-engine := 2
+CI_THREADS_early-top := 2
+CI_THREADS_check := 2
+CI_THREADS_equiv := 2
+CI_JOBS_engine-route := 2
+CI_JOBS_top-route := 2
+CI_JOBS_check := 3
+
+# Start the static drop first, since it takes longest
+CI_GOALS_check := top-ir check
+
+# Lower the priority of the steps beside the layout
+CI_NICE := model bench-engine bench-top covers mutants-engine mutants-top early-engine early-top
+
+# Stage stamps and the steps that write them. Every other step takes them as they stand
+# (make -o), since two makes that hash one stamp at once can find it changed and rebuild
+# the stage under each other.
+CI_STAMPS := $(foreach level,$(ENGINE_LEVEL) $(TOP_LEVEL),$(foreach stage,synth clock route gds views, \
+               $(BUILD_DIR)/$(level)/stamps/$(stage).sha256))
+CI_OWNS_synth := $(ENGINE_STAMPS)/synth.sha256 $(TOP_STAMPS)/synth.sha256
+CI_OWNS_engine-route := $(ENGINE_STAGE_STAMPS)/clock.sha256 $(ENGINE_STAGE_STAMPS)/route.sha256
+CI_OWNS_engine-gds := $(ENGINE_STAGE_STAMPS)/gds.sha256
+CI_OWNS_engine-views := $(ENGINE_STAGE_STAMPS)/views.sha256
+CI_OWNS_place-top := $(TOP_STAMPS)/synth.sha256
+CI_OWNS_top-route := $(TOP_STAGE_STAMPS)/clock.sha256 $(TOP_STAGE_STAMPS)/route.sha256
+CI_OWNS_top-gds := $(TOP_STAGE_STAMPS)/gds.sha256
+CI_OWNS_top-views := $(TOP_STAGE_STAMPS)/views.sha256
+
+# Run one step in a make of its own. It reads the makefiles when the step starts, so the
+# top's synthesis finds the engine's view once that exists. The parent's job slots are
+# taken out of MAKEFLAGS, so the step keeps its own -j.
+$(CI_TARGETS): ci-%:
+	@mkdir -p $(CI_DIR); log=$(CI_DIR)/$*.log; start=$$(date +%s); \
+	  echo "ci: $* with $(or $(CI_THREADS_$*),$(THREADS)) threads and $(or $(CI_JOBS_$*),1) jobs from $$(date +%T)" > $$log; \
+	  MAKEFLAGS='$(filter-out -j% --jobserver%,$(MAKEFLAGS))' $(if $(filter $*,$(CI_NICE)),nice -n 10) \
+	  $(MAKE) --no-print-directory --keep-going --output-sync=target -j $(or $(CI_JOBS_$*),1) \
+	    THREADS=$(or $(CI_THREADS_$*),$(THREADS)) \
+	    $(foreach stamp,$(filter-out $(CI_OWNS_$*),$(CI_STAMPS)),-o $(stamp)) $(or $(CI_GOALS_$*),$*) >> $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; tail -n 40 $$log | sed 's/^/$*| /'; fi; \
+	  echo "CI $$result $* $$seconds s" | tee -a $$log
 
 FORCE:
