@@ -20,22 +20,7 @@ if {![dict exists $extraction_models $corner]} {
 load_stage route
 puts "handoff_spef: $level at the $corner corner, extraction model [dict get $extraction_models $corner]"
 
-# Give each cut layer the platform's resistance per via, as the top's route stage does, since
-# the technology LEF gives them none. The wire model is in kilohms and the database in ohms.
-set model [open $platform_dir/setRC.tcl]
-set vias 0
-foreach line [split [read $model] "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$value * 1000.0}]
-    incr vias
-  }
-}
-close $model
-if {$vias == 0} {
-  error "handoff_spef: the platform's wire model gives no via resistance"
-}
-
-# Extract and write
+# Extract with the route stage's rules and write
 define_process_corner -ext_model_index [dict get $extraction_models $corner] $corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 file mkdir [file dirname $output]
