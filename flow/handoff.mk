@@ -6,7 +6,7 @@ HANDOFF_LEVELS := $(ENGINE_LEVEL) $(TOP_LEVEL)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest check-views check-views-selftest
 
 # Deliverables of one level, as names under its folder
 handoff_names = $(1).gds $(1).v $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -57,3 +57,17 @@ handoff: handoff-selftest $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
 # Check that the constraints check fails on the source constraints and on an unknown port
 handoff-selftest: $(BUILD_DIR)/$(ENGINE_LEVEL)/route/$(ENGINE_LEVEL).v scripts/handoff_check_sdc.py
 	python3 scripts/handoff_check_sdc.py --selftest --build $(BUILD_DIR) --work $(HANDOFF_WORK)/selftest
+
+# Timing views against each level's routed timing, one corner a session
+VIEW_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD_DIR)/$(level)/route/$(level).v $(BUILD_DIR)/$(level)/route/$(level).spef \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(level)/abstract/$(level)_$(corner).lib))
+
+check-views: $(wildcard $(VIEW_INPUTS))
+	@$(call require_files,$(VIEW_INPUTS))
+	python3 scripts/check_views.py --selftest --build $(BUILD_DIR) --threads $(THREADS)
+	python3 scripts/check_views.py --build $(BUILD_DIR) --threads $(THREADS) --figures $(BUILD_DIR)/check_views/figures.json
+
+# Check that a fast view against slow timing, and a view short of one port's arcs, fail
+check-views-selftest: $(wildcard $(VIEW_INPUTS))
+	@$(call require_files,$(VIEW_INPUTS))
+	python3 scripts/check_views.py --selftest --build $(BUILD_DIR) --threads $(THREADS)
