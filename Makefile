@@ -199,9 +199,10 @@ ci:
 	  echo "ci: $$failed of $(words $(CI_STEPS)) steps failed, $$wall s wall time, $$seconds s of steps"; \
 	  test $$failed -eq 0
 
-# Order of the steps. A step waits only for the steps in CI_STEPS that make its inputs,
-# so everything but the layout runs beside it. A failed step does not hold back the steps
-# behind it, which then fail on their own.
+# Order of the steps. A step waits for the steps in CI_STEPS that make its inputs. The
+# steps beside the layout also run in two chains, so that their threads stay bounded
+# however long each takes. A failed step does not hold back the steps behind it, which
+# then fail on their own.
 ci_steps = $(filter $(addprefix ci-,$(1)),$(CI_TARGETS))
 
 ci-mutants-engine: $(call ci_steps,bench-engine)
@@ -214,7 +215,7 @@ ci-top-route: $(call ci_steps,place-top)
 ci-top-gds: $(call ci_steps,top-route engine-gds)
 ci-top-views: $(call ci_steps,top-route)
 ci-early-engine: $(call ci_steps,place-engine mutants-engine)
-ci-early-top: $(call ci_steps,place-top)
+ci-early-top: $(call ci_steps,place-top covers)
 ci-check: $(call ci_steps,top-route engine-gds)
 ci-equiv: $(call ci_steps,top-views)
 
@@ -236,9 +237,6 @@ CI_JOBS_check := 3
 # Start the static drop first, since it takes longest
 CI_GOALS_check := top-ir check
 
-# Lower the priority of the steps beside the layout
-CI_NICE := model bench-engine bench-top covers mutants-engine mutants-top early-engine early-top
-
 # Stage stamps and the steps that write them. Every other step takes them as they stand
 # (make -o), since two makes that hash one stamp at once can find it changed and rebuild
 # the stage under each other.
@@ -259,7 +257,7 @@ CI_OWNS_top-views := $(TOP_STAGE_STAMPS)/views.sha256
 $(CI_TARGETS): ci-%:
 	@mkdir -p $(CI_DIR); log=$(CI_DIR)/$*.log; start=$$(date +%s); \
 	  echo "ci: $* with $(or $(CI_THREADS_$*),$(THREADS)) threads and $(or $(CI_JOBS_$*),1) jobs from $$(date +%T)" > $$log; \
-	  MAKEFLAGS='$(filter-out -j% --jobserver%,$(MAKEFLAGS))' $(if $(filter $*,$(CI_NICE)),nice -n 10) \
+	  MAKEFLAGS='$(filter-out -j% --jobserver%,$(MAKEFLAGS))' \
 	  $(MAKE) --no-print-directory --keep-going --output-sync=target -j $(or $(CI_JOBS_$*),1) \
 	    THREADS=$(or $(CI_THREADS_$*),$(THREADS)) \
 	    $(foreach stamp,$(filter-out $(CI_OWNS_$*),$(CI_STAMPS)),-o $(stamp)) $(or $(CI_GOALS_$*),$*) >> $$log 2>&1; \
