@@ -272,7 +272,7 @@ def compare(view, layout, excepted):
 
 
 def number(value):
-    return "" if value is None else f"{value:.1f}"
+    return "" if value is None else f"{value + 0.0:.1f}".replace("-0.0", "0.0")
 
 
 def report(level, corner, view_path, rows, skipped):
@@ -284,6 +284,24 @@ def report(level, corner, view_path, rows, skipped):
     if skipped:
         print(f"check_views:   not compared: {', '.join(sorted(skipped))} arcs")
     return sum(status.startswith("FAIL") for *_, status in rows)
+
+
+def tables(path):
+    """The figures of a run as one reStructuredText table per level and corner."""
+    heads = ("Figure", "Group", "Clock", "View (ps)", "Layout (ps)", "Difference (ps)", "Result")
+    for result in json.loads(Path(path).read_text()):
+        rows = [(row["kind"].replace("_", " "), f"``{row['group']}``", row["clock"], number(row["view_ps"]),
+                 number(row["layout_ps"]), number(row["difference_ps"]), row["status"].split(":")[0])
+                for row in result["rows"]]
+        widths = [max(len(head), *(len(row[index]) for row in rows)) for index, head in enumerate(heads)]
+        rule = "  ".join("=" * width for width in widths)
+        print(f"{result['level']}, {result['corner']} corner\n")
+        print(rule)
+        print("  ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip())
+        print(rule)
+        for row in rows:
+            print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        print(rule + "\n")
 
 
 def check_view(level, view_corner, layout_corner, build, work, args, cache):
@@ -321,6 +339,7 @@ def selftest(build, work, args):
 
 
 def main():
+    sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--work", help="folder for the sessions' logs (default BUILD/check_views)")
@@ -331,7 +350,11 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--figures", help="write the compared figures to this JSON file")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--tables", help="print the figures of this JSON file as tables, and run nothing")
     args = parser.parse_args()
+    if args.tables:
+        tables(args.tables)
+        return 0
     build = Path(args.build)
     work = Path(args.work) if args.work else build / "check_views"
     work.mkdir(parents=True, exist_ok=True)
