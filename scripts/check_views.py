@@ -176,6 +176,8 @@ def reference_sdc(level, work):
 def layout_figures(level, corner, build, work, args):
     """Run one timing session and return its figures, loads and excepted ports."""
     routed = build / level / "route" / level
+    if "FLOW_HOME" not in os.environ:
+        raise RuntimeError("FLOW_HOME is not set, so the platform's libraries are not found")
     macros = [Path(os.environ["FLOW_HOME"]) / "platforms/asap7" / MEMORY_LIB]
     if level != "ldpc_engine":
         macros = [build / "ldpc_engine" / "abstract" / f"ldpc_engine_{corner}.lib"]

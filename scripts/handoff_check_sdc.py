@@ -77,6 +77,8 @@ def static_faults(path, build):
 def read_back(level, corner, sdc, build, work, timeout, sta):
     """Faults of an sta session that reads the SDC against the routed netlist at one corner."""
     netlist = Path(build) / level / "route" / f"{level}.v"
+    if "FLOW_HOME" not in os.environ:
+        return ["FLOW_HOME is not set, so the platform's libraries are not found"]
     if level == "ldpc_engine":
         macros = [Path(os.environ["FLOW_HOME"]) / MEMORY_LIB]
     else:
