@@ -2,6 +2,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ENGINE_BUILD ?= engine-route engine-gds engine-views
 SIGNOFF_TOP_BUILD ?= top-route top-gds top-views
 SIGNOFF_CHECKS ?= check
@@ -14,7 +15,7 @@ define run_signoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: $(1) from signoff/$(1).toml, output in $(SIGNOFF_LOGS)/$(1).log"
 	@rm -f $(SIGNOFF_LOGS)/$(1).status
-	@{ $(SIGNOFF) run signoff/$(1).toml -j $(THREADS); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 \
+	@{ $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 \
 	  | tee $(SIGNOFF_LOGS)/$(1).log
 	@status=$$(cat $(SIGNOFF_LOGS)/$(1).status 2>/dev/null || echo missing); \
 	  verdict=$$(grep -a "^SIGNOFF " $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
