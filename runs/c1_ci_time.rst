@@ -1,0 +1,147 @@
+C1 CI schedule and coverage
+===========================
+
+``make ci`` runs the steps in ``CI_STEPS`` as a make graph, each step in a make of its
+own, so that the top's synthesis finds the engine's timing view once the engine flow has
+written it. A step writes its output to ``build/ci/STEP.log`` and prints one line,
+``CI PASS|FAIL STEP N s``, when it ends. A failed step also prints the last 40 lines of
+its log, each marked with the step's name, and the last line of ``make ci`` gives the
+number of failed steps, the wall time and the sum of the step times. The target fails if
+any step failed. Both bench steps now run coverage beside the bench
+(``--only lock,design,bench,coverage``).
+
+You can run a subset on an existing build with ``make ci CI_STEPS="check equiv"``. A step
+then waits only for those of its predecessors that are in the list. Note that ``make -n
+ci`` on a built tree lists layout stages as if they would run again, because a dry run
+cannot rewrite a stage stamp to find it unchanged.
+
+Cause
+-----
+
+The CI of commit ff121ae on a clean clone ran its 17 steps one after another in 3,102 s
+(52 minutes). The mutants (835 s) and the own checks (1,211 s) made two thirds of that,
+and neither needs the other, nor does either hold up the layout.
+
+Schedule
+--------
+
+The layout stages follow one another, and every other step starts as soon as the steps
+that make its inputs have ended. The steps that need only the sources run in chains beside
+the layout, so that their threads stay bounded however long one of them takes. The own
+checks start on the routed top and start the static drop first, since it takes longest.
+
+==================  ==================================  =======  ====
+Step                Waits for                           Threads  Jobs
+==================  ==================================  =======  ====
+model               nothing                             1        1
+synth               nothing                             4        1
+bench-engine        nothing                             2        1
+bench-top           nothing                             2        1
+mutants-top         nothing                             4        1
+mutants-engine      bench-engine                        3        1
+covers              bench-top                           4        1
+early-engine        place-engine, mutants-engine        2        1
+early-top           place-top, covers                   2        1
+place-engine        synth                               4        1
+engine-route        place-engine                        4        2
+engine-gds          engine-route                        4        1
+engine-views        engine-route                        4        1
+place-top           engine-views                        4        1
+top-route           place-top                           4        2
+top-gds             top-route, engine-gds               4        1
+top-views           top-route                           4        1
+check               top-route, engine-gds               2        3
+equiv               top-views                           2        1
+==================  ==================================  =======  ====
+
+The layout stages keep the default ``THREADS`` of 4. The two jobs of a route step run the
+slow and fast clock tree reports side by side after routing. The covers step builds each
+bench with four compile jobs and takes no ``THREADS``.
+
+Each stage stamp is written only by the step that makes its stage (synth, engine-route,
+engine-gds, engine-views, place-top for the top's second synthesis, top-route, top-gds and
+top-views). Every other step takes the stamps as they stand (``make -o``). Without this,
+two makes that hash one stamp at once can both write it and find it changed, and then
+rebuild a stage under each other. In every run below, each stamp changed only in its own
+step, the top's synthesis stamp in synth and again in place-top, as in the serial CI.
+
+Results
+-------
+
+Runs cd46cee and 18dfb1d are the CI on a fresh clone of the repository, started by
+``bash .ci/run`` with only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PDK`` set. The
+ff121ae column is the log of the last clean-clone CI before this change. Other users' jobs
+shared the machine's 15 cores in both new runs, so their times are noisy. The load average
+over the run was 22.1 for cd46cee and 12.1 for 18dfb1d, and is not known for ff121ae.
+
+==============================  ============  ============  ============
+Step (s)                        ff121ae       cd46cee       18dfb1d
+==============================  ============  ============  ============
+model                           13            22            14
+bench (engine, top)             85            65, 383       48, 172
+covers                          165           581           183
+mutants (engine, top)           835           617, 1,391    176, 736
+synth                           29            28            30
+place-engine                    31            40            29
+engine-route                    213           182           237
+engine-gds                      11            10            12
+engine-views                    13            16            25
+place-top                       24            31            29
+top-route                       192           172           170
+top-gds                         38            55            38
+top-views                       12            20            14
+early-engine                    128           462           259
+early-top                       71            532           140
+check                           1,211         729           616
+equiv                           31            40            30
+Sum of steps                    3,102         5,376         2,958
+Wall time of ``make ci``        3,102 in      1,391         1,136
+                                series
+==============================  ============  ============  ============
+
+The ff121ae run's bench had no coverage, and it ran each of bench and mutants as one step
+for both levels. Run cd46cee still ran the steps beside the layout at lowered priority and
+without the chains. Under that load its top mutants took 1,391 s and set the wall time,
+and the running steps' threads times jobs added up to 24 when the checks started. Commit
+18dfb1d chained those steps and dropped the lowered priority, and its CI took 1,136 s (19
+minutes) against 52 minutes in series. It ended so::
+
+   CI PASS mutants-top 736 s
+   CI PASS check 616 s
+   ci: 0 of 19 steps failed, 1136 s wall time, 2958 s of steps
+   21 passed, 0 failed
+
+The CI's own running threads were sampled every 5 s in run 18dfb1d, counting the threads
+of every process whose working folder lay in the clone. They reached 14 at most and were
+4.9 on average.
+
+The critical path of run 18dfb1d is the layout and the checks: synth 30 s, place-engine
+29 s, engine-route 237 s, engine-views 25 s, place-top 29 s, top-route 170 s and check
+616 s, which add up to its wall time. Of the check, the static drop took about 610 s in
+one session (115 s to load, 230 s on VDD and 260 s on VSS, one after the other). The clock
+tree reports at the end of the route steps took 74 s at the engine and 62 s at the top.
+
+The schedule changes no result. The engine's routed DEF is byte-identical in all three
+runs and in two trial runs of commit 2700748 with earlier forms of this schedule, the
+second of which also gave the same routed GDS of both levels as ff121ae. The top's routed
+DEF is identical between cd46cee and 18dfb1d (the top's flow changed after ff121ae). The
+mutants leave the same survivors in every run (19 at the engine, 7 and 13 at the top),
+and coverage passes at both levels::
+
+   PASS  coverage     5 of 5 items passed, 46 s
+   PASS  coverage     6 of 6 items passed, 170 s
+
+The failure path was seen once on commit 7809f06. ``make ci CI_STEPS="model
+no-such-step"`` printed the step's tail and ``CI FAIL no-such-step 0 s`` and ended with
+exit 2, and ``make ci CI_STEPS="synth place-engine" SYNTH=false`` printed ``CI FAIL`` for
+both steps, place-engine having run after synth failed, and ended with exit 2.
+
+Not measured
+------------
+
+Each commit's CI was run once, so the spread of its times is unknown, and no run had the
+machine to itself. The thread counts of the steps were not swept. The thread sample counts
+only processes working inside the clone. The lock check is not applicable in a clean
+clone, where sign-off finds no lock to compare with. The shorter wall time that splitting
+the static drop by net or starting the checks before the clock tree reports would give
+was not tried.
