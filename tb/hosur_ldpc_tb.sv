@@ -1076,6 +1076,26 @@ module hosur_ldpc_tb;
     framed = 0;
     for (int idx = 0; idx < set_codewords[0]; idx++) if (status_line(0, idx)[6]) framed++;
     if (framed < 2) fail($sformatf("framing set has %0d codewords with a framing error", framed));
+
+    // Short codewords back to back on idle engines. Each first beat follows the one before by a
+    // cycle, while the engine just taken still reports idle, and every engine pads a load.
+    begin
+      int first;
+      bit [ENGINES-1:0] padded;
+      first = sent.size();
+      read_set(1, "short");
+      queue_set(1);
+      summary_checks();
+      padded = '0;
+      for (int i = first; i < first + ENGINES && i < sent.size(); i++) begin
+        if (sent[i].engine >= 0) begin
+          if (padded[sent[i].engine]) fail($sformatf("engine %0d took two of the first short codewords", sent[i].engine));
+          padded[sent[i].engine] = 1'b1;
+        end
+      end
+      if (!(&padded)) fail($sformatf("the first short codewords reached engines %b only", padded));
+      $display("short codewords: %0d, the first %0d on engines %b", sent.size() - first, ENGINES, padded);
+    end
   endtask
 
   // Random backpressure and gaps
