@@ -12,6 +12,7 @@ include flow/checks.mk
 include flow/sim_checks.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/formal.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
