@@ -904,3 +904,71 @@ the strip whose clock arrives first to the one whose clock arrives later.
 An order that split the flops at their median rather than between the
 strips crossed the die between rows many times, against the clock's skew,
 and missed setup at sign-off by 37.3 ps (run R3).
+
+Verification
+============
+
+Mutants
+-------
+
+The sign-off draws mutants of the RTL and runs both testbenches against each
+of them. A mutant that no run catches needs either a better test or a proof
+that it changes no output from any state that the cluster can reach. The
+mutants below are of the second kind. Their proofs stand in formal/, and
+``make formal`` runs them all. Every task must end PASS, so an undecided or
+failed proof fails the target. ``make formal-selftest`` runs each proof once
+more with one of its assumptions dropped, and every task must then find a
+counterexample.
+
+=============================  ==============================================  ========================  ==============================================
+Mutant                         Change                                          Proof (formal/, task)     Why no output shows it
+=============================  ==============================================  ========================  ==============================================
+``merge_sorter.sv:55``         ``n2 != 3'd0`` stuck at 1 in the third fold     ``lane.sby``,             Entry 2 is empty, and an empty entry that
+                                                                               ``sorter_55``             matches is raised to the added entry
+``merge_sorter.sv:80``         match2 inverted at the ``if`` of line 80, in    ``lane.sby``,             As above: the raise of an empty entry 2 sorts
+                               the third fold                                  ``sorter_80``             like an add
+``merge_sorter.sv:81``         a bit of the value of lines 82 to 86 stuck at   ``lane.sby``,             No fold takes the match2 branch, because
+                               1, in the first fold                            ``sorter_81``, ``table``  entry 2 is empty at every fold
+``merge_sorter.sv:97``         ``n0 < score`` stuck at 0 at the ``if`` of      ``lane.sby``,             A table never holds two entries that an offer
+                               line 96, in the third fold                      ``sorter_97``             misses, at thresholds 1 to 7
+``merge_sorter.sv:191``        bit 57 of ``record_out`` stuck at 1 when the    ``lane.sby``,             It is the symbol of the empty entry 2, which
+                               record does not flip                            ``sorter_191``            no fold and no output reads
+``candidate_gen.sv:61``        ``entry_same[2][2]`` stuck at 1                 ``lane.sby``,             It marks entry 2, which is empty, and an
+                                                                               ``candidates_61``         empty entry never matches
+``engine_ctrl.sv:244``         ``active_q`` without its reset                  ``control.sby``,          It differs in the first two cycles of a
+                                                                               ``proof``                 reset only, and is gone 16 cycles into it
+``cdc_handshake.sv:100``       ``src_ready`` stuck at 1 where ``src_hold``     ``handshake.sby``,        The APB side starts only on an idle
+                               loads                                           ``proof``                 handshake, and a withdrawn request leaves
+                                                                                                         the core's synchronizer before it can start
+=============================  ==============================================  ========================  ==============================================
+
+The lane proofs follow one lane of the flip loop (``candidate_gen`` and
+``merge_sorter``) from the record read to its write-back, with any samples
+and coefficients and a threshold of 1 to 7 that holds over the codeword.
+They take the record read in the form that the load writes (hard decision
+c0, empty vote table): the hard decision is one of the three candidates, and
+the table holds at most two entries, sorted by count, with distinct
+candidates other than the hard decision, and every empty entry all zero.
+Task ``table`` proves that the lane writes every record back in that form.
+Because a decode reads only words that the load of the same codeword wrote,
+every record that a decode reads has it. The mutated lane reads a similar
+record, which may differ only in the symbols of empty entries, and must
+write back a similar record and the same flip. At threshold 0, which the
+configuration register refuses, the mutant of line 97 does change the flip.
+
+The handshake proof runs ``apb_regs`` and ``cdc_handshake`` twice, the
+mutant in one copy, from all registers at zero, with both resets and every
+bus, served and response input free. It needs at least one rising
+``core_clk`` edge between two rising ``apb_clk`` edges, where the clocks
+above give 14. It compares the APB outputs and the request valid in every
+step, and the request word while it is valid, which is when
+``engine_counters`` takes it. With the clocks free, or with the APB side's
+start free, the mutant shows.
+
+The controller proof runs two copies of ``engine_ctrl`` on free inputs, with
+every reset at the engine's logic lasting 24 cycles or more (71 above). From
+the sixteenth cycle of the first reset on, both copies hold the same
+registers and outputs, except in the first sixteen cycles of a later reset.
+The other control registers of the engine are then held in reset, the
+syndrome ring's clock enable among them, and the data pipelines refill
+before the reset ends.
