@@ -195,9 +195,10 @@ $(ENGINE)/route/ldpc_engine.png: $(ENGINE)/route/ldpc_engine.def flow/common/ima
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1
 	convert $@ -colors 64 PNG8:$@
 
-$(TOP)/route/hosur_ldpc.png: $(TOP)/route/hosur_ldpc.def $(ENGINE)/abstract/ldpc_engine.lef flow/common/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=480 IMAGE_LEFS="$(ENGINE)/abstract/ldpc_engine.lef" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1
+$(TOP)/route/hosur_ldpc.png: $(TOP)/route/hosur_ldpc.def $(ENGINE)/abstract/ldpc_engine.lef scripts/layout_picture.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  IMAGE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(ENGINE)/abstract/ldpc_engine.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/image.log 2>&1
 	convert $@ -colors 64 PNG8:$@
 
 pictures: $(ENGINE)/place/ldpc_engine.png $(ENGINE)/route/ldpc_engine.png $(TOP)/place/hosur_ldpc.png \
