@@ -11,10 +11,11 @@ and it owns every routing layer up to M9 over its outline. The behavior of
 the ports is given in the HOSUR-LDPC interface, and the design in the
 HOSUR-LDPC specification.
 
-Figures in these notes come from the routed layout of run R4 (commit a527b7b)
-as sign-off judged it in run R5 (commit 632622b), unless another run is named.
-The block is not signed off. Run R5 ended SIGNOFF OPEN with two checks open,
-which are listed in `Open items`_.
+Figures in these notes come from release 1.0, run R10 on commit c9cc727,
+which rebuilt both levels from a clean checkout and ran their whole sign-off,
+unless another run is named. The block is not signed off. Run R10 ended
+SIGNOFF OPEN at the cluster with one check open, which is listed in
+`Open items`_, and SIGNOFF PASS at the engine.
 
 Outline and pins
 ================
@@ -33,7 +34,7 @@ Supply pins         VDD and VSS straps on M9 over the whole die (see `Power`_)
 The tables give the pin centers in um from the die's lower left corner, as
 y on the west and east edges and as x on the south edge. Within each bus the
 bit index rises with the coordinate. The coordinates are read from the routed
-DEF of run R4, and the abstract of the same run has the same shapes.
+DEF of run R10, and the abstract of the same run has the same shapes.
 
 West edge (x = 0 to 0.4 um):
 
@@ -102,43 +103,43 @@ synchronizers join the domains, and each crossing path is bounded by one
 period of the receiving clock, with no hold check.
 
 Both trees start at the cluster's clock pins. The routed clock-tree reports
-of run R4 give this insertion delay to the registers outside the engines, in
+of run R10 give this insertion delay to the registers outside the engines, in
 ps. The reports cover the slow and the fast corner only, and the typical
 corner is not measured there.
 
 ==============  ======  =========  =====  ========  ======  =====
 Clock           Corner  Registers  Mean   Earliest  Latest  Skew
 ==============  ======  =========  =====  ========  ======  =====
-``core_clk``    slow    4,948      526.7  520.6     536.9   16.3
-``core_clk``    fast    4,948      333.1  326.3     340.6   14.3
-``apb_clk``     slow    136        69.5   68.6      70.1    1.5
-``apb_clk``     fast    136        40.7   39.7      41.4    1.7
+``core_clk``    slow    4,948      517.4  507.9     528.3   20.4
+``core_clk``    fast    4,948      326.3  320.8     331.9   11.1
+``apb_clk``     slow    136        70.2   69.4      70.7    1.3
+``apb_clk``     fast    136        41.1   40.4      41.8    1.4
 ==============  ======  =========  =====  ========  ======  =====
 
-``core_clk`` reaches the clock pins of the eight engines at 293.9 to 301.9 ps
-(slow) and 189.9 to 194.4 ps (fast). With the engines' internal insertion of
+``core_clk`` reaches the clock pins of the eight engines at 282.4 to 285.2 ps
+(slow) and 182.8 to 185.5 ps (fast). With the engines' internal insertion of
 205.0 ps (slow) and 137.6 ps (fast) from their timing views, the engines'
-registers are clocked 19.8 to 27.8 ps (slow) and 1.1 to 5.5 ps (fast) ahead
+registers are clocked 27.2 to 30.1 ps (slow) and 3.1 to 5.8 ps (fast) ahead
 of the mean of the registers outside them (same reports).
 
 The port budgets count from the mean clock arrival at the cluster's
 registers, not from the clock pin. The constraints take as reference the
 register whose arrival lies nearest that mean at every corner. Sign-off
-extracts the layout afresh and read these mean arrivals in run R5, in ps:
+extracts the layout afresh and read these mean arrivals in run R10, in ps:
 
 ==============  =====  =====  =====
 Clock           SS     TT     FF
 ==============  =====  =====  =====
-``core_clk``    538.9  415.5  345.1
-``apb_clk``     70.7   52.1   41.3
+``core_clk``    521.9  401.9  333.3
+``apb_clk``     71.9   52.9   42.0
 ==============  =====  =====  =====
 
 For a budget to hold as given, clock the chip's registers at the far end of
-a port at the cluster's mean arrival, about 539 ps (SS) after the clock edge
+a port at the cluster's mean arrival, about 522 ps (SS) after the clock edge
 reaches the ``core_clk`` pin. Where your registers are clocked earlier or later, the
 difference comes off or adds to the budget. The cluster's port registers lie
-within 9.8 ps (slow) and 6.7 ps (fast) of the mean (clock-tree reports of
-run R4).
+within 10.1 ps (slow) and 5.4 ps (fast) of the mean (clock-tree reports of
+run R10).
 
 Port budgets
 ============
@@ -166,20 +167,23 @@ by ``set_max_delay -ignore_clock_latency`` of one period of their clock
 5 ns in shift mode), with no hold check. ``scan_en`` is held by case analysis
 (0 in functional mode, 1 in shift mode) and is not timed.
 
-Sign-off met these budgets in run R5 with the worst slacks below, in ps.
+Sign-off met these budgets in run R10 with the worst slacks below, in ps.
 
 ==========  =========  ========  =========  ========  =========  ========
 Mode        SS setup   SS hold   TT setup   TT hold   FF setup   FF hold
 ==========  =========  ========  =========  ========  =========  ========
-Functional  +21.0      +29.4     +109.2     +17.1     +156.2     +9.6
-Shift       +2,167.0   +29.4     +2,255.2   +17.1     +2,302.2   +9.6
+Functional  +23.3      +30.0     +99.2      +17.3     +141.9     +8.7
+Shift       +2,169.3   +30.0     +2,245.2   +17.3     +2,287.9   +8.7
 ==========  =========  ========  =========  ========  =========  ========
 
-The worst setup path runs from ``s_axis_tdata[62]`` into the dispatcher's
-input register. Sign-off times the engines by their timing views. Flat timing
-with all eight engines' netlists and parasitics (``make flat-timing``, run R4)
-gives +13.9 ps of setup at the slow corner and +7.6 ps of hold at the fast
-corner in functional mode, and passes in shift mode.
+The worst setup path runs from ``s_axis_tdata[6]`` into the dispatcher's
+input register, through the hold buffers that the fast corner needs there.
+Sign-off times the engines by their timing views. Flat timing with all eight
+engines' netlists and parasitics (``make flat-timing``, run R10) gives
++13.9 ps of setup at the slow corner and +7.6 ps of hold at the fast corner
+in functional mode, and +2,179.1 ps and +7.6 ps in shift mode. These worst
+paths lie inside the engines. In functional mode the worst paths across an
+engine's boundary have +69.8 ps of setup (slow) and +18.4 ps of hold (fast).
 
 Resets
 ======
@@ -230,7 +234,7 @@ Chains    Contents                                 Flops each   Clock       ``sc
 33        The APB side                             136          apb_clk     south edge      south edge
 ========  =======================================  ===========  ==========  ==============  ==============
 
-The lengths come from the scan shift check on the routed netlist of run R4,
+The lengths come from the scan shift check on the routed netlist of run R10,
 which shifted through all 34 chains and found none that inverts from input to
 output. Shift timing is in `Port budgets`_. Because both modes hold
 ``scan_en`` by case analysis, its change between shift and capture is not
@@ -249,10 +253,10 @@ them, and M7 carries 0.544 um straps that land on the engines' M6 stripes.
 ================================  ==============================================  ======
 Power at the workload             Value                                           Run
 ================================  ==============================================  ======
-One engine                        78.69 mW                                        R2
-Eight engines                     629.5 mW                                        R5
-Cells outside the engines         27.0 mW                                         R5
-Cluster                           656.5 mW, about 1.6 W/mm2                       R5
+One engine                        78.69 mW                                        R10
+Eight engines                     629.5 mW                                        R10
+Cells outside the engines         27.0 mW                                         R10
+Cluster                           656.5 mW, about 1.6 W/mm2                       R10
 ================================  ==============================================  ======
 
 The activity comes from the steady window of the cluster testbench's
@@ -268,12 +272,15 @@ add.
 =====================================  =====  ===================  ===================  ======
 Static drop                            Share  VDD                  VSS                  Run
 =====================================  =====  ===================  ===================  ======
-Engine, sign-off                       1%     0.968%               0.932%               R2
-Cluster, ``make top-ir``               2%     0.651%               0.615%               R5
-Cluster, sign-off (open)               2%     2.196% (15.4 mV)     2.178% (15.2 mV)     R5
+Engine, sign-off                       1%     0.968% (6.78 mV)     0.932% (6.52 mV)     R10
+Cluster, sign-off                      2%     1.280% (8.96 mV)     1.278% (8.95 mV)     R10
+Cluster, ``make top-ir``               2%     0.627%               0.560%               R10
 =====================================  =====  ===================  ===================  ======
 
-The sign-off figure is open as a fault of the check (see `Open items`_).
+The cluster's worst drop lies at the middle of an engine, where the M7 straps
+land on the engine's M6 supply pins on the engines' own pitch (run R6).
+``make top-ir`` draws each engine's current along its pins in 5.4 um pieces
+rather than at their middles, and so reads less.
 
 The cluster's grid must be fed at flip-chip bumps over the whole die:
 
@@ -367,59 +374,69 @@ Manifest               The sha256 of each file of the set, and the     Compare t
 =====================  ==============================================  ==================================================
 
 ASAP7 has one set of RC rules. The corners therefore differ in the cells'
-timing and not in the wires' parasitics (sign-off's note in run R5). No
-hand-off set had been written when these notes were last revised, and none of
-its files has been read back.
+timing and not in the wires' parasitics (sign-off's note in run R10).
+
+``make handoff`` checks that each SDC stands alone, with no variable, no
+sourced file and no helper command, and reads it back at every corner into a
+timing session with only the routed netlist and the Liberty views, where any
+message fails it. Run R10 built both sets with their manifests. ``make
+check-views`` compares each Liberty view with the routed level's own timing
+at the same corner (run V1). Of 252 figures, 251 agree within 5 ps or 2%.
+The cluster's slow view asks 6.3 ps more setup at ``m_axis_tready`` than the
+layout needs, which errs on the safe side.
 
 Open items
 ==========
 
-Sign-off run R5 left two checks open, both listed as faults of the check
-itself, each with a project check in its place:
+Sign-off run R10 left one check open at the cluster, listed as a fault of the
+check itself, with a project check in its place:
 
 ===================  ======================================================  ==========================================
 Open check           What sign-off saw                                       What stands in
 ===================  ======================================================  ==========================================
-``hosur_ldpc:drc``   448 M4.S.2 and 720 M4.W.3 markers at the engine's        ``make check-memory-vias`` finds all 18,069
-                     power vias on the memories' supply bars, which the       grid vias inside the memories on their bars
-                     deck judges alone because it does not draw the
-                     memories inside the engine
-``hosur_ldpc:ir``    2.196% (VDD) with each engine's current drawn at the     ``make top-ir``, with the current drawn
-                     middle of its 170 um M6 supply pins                      along the pins, gives 0.651% and 0.615%
+``hosur_ldpc:drc``   466 M4.S.2 and 746 M4.W.3 markers, all inside the       ``make check-memory-vias`` finds all 18,069
+                     record memories, at the engine's power vias on the      grid vias inside the memories on their bars
+                     memories' supply bars, which the deck judges alone
+                     because it does not draw the memories inside the
+                     engine. The engine's own run passes the same places
 ===================  ======================================================  ==========================================
 
 These weaknesses are known:
 
-* The engine's benches catch 29 of 30 mutants (run R2). The survivor, in
-  ``merge_sorter``, changes no output on any record the engine can hold.
-  The cluster's benches catch 28 of 30 (run R5), and the two survivors lie in
-  ``merge_sorter`` (line 80, in ``u_engine_7``) and in ``cdc_handshake``
-  (line 100).
+* The benches catch 29 of 30 mutants of the engine's draw and 28 of 30 of the
+  cluster's (run R10). In a second draw (seed 1, run M1) one cluster mutant
+  survives in ``syndrome_file``, which makes one group of eight checks read
+  as zero, and no testbench run loads a word whose only nonzero checks lie in
+  one group. The other survivors of both draws change no output from a
+  reachable state, and each has a proof (``make formal``).
 * The engine's drop of 0.968% leaves 0.03 points to its 1% share.
 * The engine's flow extracts with vias free of resistance. Sign-off, which
   gives the vias their resistance, passes the engine with +18.1 ps of setup
-  slack.
+  slack (run R7).
+* The hold buffers on the stream inputs are about twice what the fast corner
+  needs (run R8). They cost setup that is still met.
 
 What was not checked
 --------------------
 
 * Clock insertion at the typical corner in the clock-tree reports, and flat
   timing at the typical corner.
-* Whether the engine's timing views match its layout, and whether the budgets
-  of the two levels match. Sign-off does not judge either, and flat timing at
-  the slow and fast corners stands in.
+* Whether the budgets of the two levels match. Sign-off does not judge it,
+  and flat timing at the slow and fast corners stands in.
 * The timing of the change of ``scan_en``. No test patterns and no fault
   coverage have been produced.
 * Dynamic drop, electromigration (ASAP7 gives no current limits) and the
   package. The static drop assumes ideal supplies at the bumps.
 * Devices in LVS. ASAP7 has no LVS deck. Sign-off traced metal and vias to
   the cells' pins, and the engines only to their pins at the cluster level.
-* The whole rule deck. It ran on 827 of the cluster's 4,134 windows (run R5)
-  and 89 of the engine's 442, as sign-off samples them, and no other seed was
-  run. ASAP7 has no antenna rules.
+* The whole rule deck. It ran on 827 of the cluster's 4,134 windows and 89
+  of the engine's 442 in run R10, as sign-off samples them, and on four more
+  draws of the engine's windows and two of the cluster's (run R9). ASAP7 has
+  no antenna rules.
 * The data stability, Gray coding and pulse widths of the clock crossings,
   which sign-off checks by structure only. 73 of 17,617 compare points of the
   cluster's RTL check rest on 20,000 random cycles rather than a proof.
 * Equivalence with ``scan_en`` high. Both levels are proved with ``scan_en``
   at 0 and without the scan outputs, which the scan shift check covers.
-* The hand-off views themselves (see `Hand-off views`_).
+* The hand-off files in another vendor's tools. They were read back with the
+  tools of this flow only.

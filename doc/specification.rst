@@ -696,7 +696,12 @@ The ``core_clk`` trunk enters the west edge at the center channel and runs
 east along it to the eight engine clock pins and to both strips. The strip
 flops are balanced to the insertion delay of the engines, which their timing
 views give. ``apb_clk`` drives only the APB side at the south end of the east
-strip.
+strip. In the routed top of release run R10 the core clock reaches the
+top's 4,948 flops at 507.9 to 528.3 ps (mean 517.4 ps) at the slow corner
+and at 320.8 to 331.9 ps (mean 326.3 ps) at the fast corner. It reaches the
+engine clock pins at 282.4 to 285.2 ps (slow), and with the engines' own
+insertion of 205.0 ps (slow) and 137.6 ps (fast) their flops are clocked 27.2
+to 30.1 ps (slow) and 3.1 to 5.8 ps (fast) ahead of the top's mean.
 
 The top grid adds M7 straps that land on the M6 stripes of the engines, and
 M8 and M9 carry power. The grid is fed at pad-sized regions on the bump pitch
@@ -705,13 +710,18 @@ a 40 um pitch, and each 16 um pad feeds the M9 straps of its net that it
 covers. The static IR drop limit of 3% per rail is shared as 1% inside the
 engine and 2% in the top, since the drops of the two levels add. Each macro
 is assumed to draw 1.5 mW, which makes 9 mW of macro power per engine. Each
-engine draws 78.7 mW at the workload (its sign-off run), about 1.6 W/mm2 over
-the cluster. At a 60 um bump pitch the top's own cells saw 1.2% of drop, and
-at 40 um they see 0.74% (run R5), so the controller's package must offer a
-40 um bump pitch over the cluster.
+engine draws 78.69 mW at the workload and the cluster 656.5 mW (run R10),
+about 1.6 W/mm2. At a 60 um bump pitch the top's own cells saw 1.2% of drop,
+and at 40 um they see 0.74% (run R5), so the controller's package must offer
+a 40 um bump pitch over the cluster. The M7 straps run on the engines' own
+stripe pitch and land over the middle of each engine supply pin (run R6).
+Sign-off gives a static drop of 0.968% in the engine and 1.280% in the top
+(run R10).
 
 The placed top (run P3) has a setup slack of +7.8 ps at the slow corner with
-a TNS of 0. Its scan chain 32 has 4,921 flops and chain 33 has 136.
+a TNS of 0. The routed top of release run R10 signs off with +23.3 ps of
+setup at the slow corner and +8.7 ps of hold at the fast corner. Its scan
+chain 32 has 4,948 flops and chain 33 has 136.
 
 Sizes and margins
 =================
@@ -892,8 +902,8 @@ clock domain and never end on the first stage of a synchronizer. Each engine
 has four chains, and chain c of engine e reaches the top as ``scan_in[4e+c]``
 and ``scan_out[4e+c]``. Chain 32 is the core clock chain of the top and chain
 33 its APB clock chain. The chains are stitched after placement, so every
-``scan_out`` is tied to 0 in the RTL. Each engine chain has 2,930 flops
-(run P2), top chain 32 has 4,921 and chain 33 has 136 (run P3).
+``scan_out`` is tied to 0 in the RTL. Each engine chain has 2,930 flops, top
+chain 32 has 4,948 and chain 33 has 136 (release run R10).
 
 The scan ports of the engines in the two west columns stand at the west end
 of the center channel, those of the other engines at its east end, and

@@ -12,22 +12,24 @@ extracted slack of the flow (R2 from sign-off), hold at the fast corner, and
 the router's violation count; run R5 gives sign-off's figures on the layout of
 R4. Sign-off excerpts stand in signoff_*.txt.
 
-====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
-Run   Level        Commit    Stage      WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Die (um2)    Record
-====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
-S1    ldpc_engine  db32707   synthesis  -132.7    n/a       n/a       n/a         n/a    n/a          s1_
-P1    ldpc_engine  db32707   placement  -47.3     -4,158    n/a       n/a         n/a    43,291       p1_
-S2    ldpc_engine  37e9b59   synthesis  -81.0     n/a       n/a       n/a         n/a    n/a          p2_
-P2    ldpc_engine  37e9b59   placement  +14.4     0         -10.8     5 edges     n/a    43,291       p2_
-T1    hosur_ldpc   db32707   placement  -1,500    n/a       n/a       n/a         n/a    407,200      t1_
-P3    hosur_ldpc   dbc8bc6   placement  +7.8      0         -10.0     3,636 edges n/a    407,200      p3_
-P4    hosur_ldpc   c0930e8   placement  +24.3     0         n/a       3,649 edges n/a    406,720      p4_
-R1    ldpc_engine  565501d   route      +20.9     0         +1.5      8 edges     0      43,227       r1_
-R2    ldpc_engine  5c04926   route      +18.1     0         +4.7      782 edges   0      43,227       r2_
-R3    hosur_ldpc   c7fc8e1   route      +13.8     0         +9.2      7 edges     0      406,720      r3_
-R4    hosur_ldpc   a527b7b   route      +27.9     0         +9.5      5 edges     0      406,720      r4_
-R5    hosur_ldpc   632622b   sign-off   +21.0     0         +9.6      5 edges     0      406,720      r5_
-====  ===========  ========  =========  ========  ========  ========  ==========  =====  ===========  =========
+====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
+Run   Level        Commit    Stage      WNS (ps)  TNS (ps)  Hold      Overflow     DRC    Die (um2)    Record
+====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
+S1    ldpc_engine  db32707   synthesis  -132.7    n/a       n/a       n/a          n/a    n/a          s1_
+P1    ldpc_engine  db32707   placement  -47.3     -4,158    n/a       n/a          n/a    43,291       p1_
+S2    ldpc_engine  37e9b59   synthesis  -81.0     n/a       n/a       n/a          n/a    n/a          p2_
+P2    ldpc_engine  37e9b59   placement  +14.4     0         -10.8     5 edges      n/a    43,291       p2_
+T1    hosur_ldpc   db32707   placement  -1,500    n/a       n/a       n/a          n/a    407,200      t1_
+P3    hosur_ldpc   dbc8bc6   placement  +7.8      0         -10.0     3,636 edges  n/a    407,200      p3_
+P4    hosur_ldpc   c0930e8   placement  +24.3     0         n/a       3,649 edges  n/a    406,720      p4_
+R1    ldpc_engine  565501d   route      +20.9     0         +1.5      8 edges      0      43,227       r1_
+R2    ldpc_engine  5c04926   route      +18.1     0         +4.7      782 edges    0      43,227       r2_
+R3    hosur_ldpc   c7fc8e1   route      +13.8     0         +9.2      7 edges      0      406,720      r3_
+R4    hosur_ldpc   a527b7b   route      +27.9     0         +9.5      5 edges      0      406,720      r4_
+R5    hosur_ldpc   632622b   sign-off   +21.0     0         +9.6      5 edges      0      406,720      r5_
+R10   ldpc_engine  c9cc727   sign-off   +18.1     0         +4.7      n/a          0      43,227       r10_
+R10   hosur_ldpc   c9cc727   sign-off   +23.3     0         +8.7      n/a          0      406,720      r10_
+====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
 .. _p1: p1_engine_placement.rst
@@ -40,6 +42,7 @@ R5    hosur_ldpc   632622b   sign-off   +21.0     0         +9.6      5 edges   
 .. _r3: r3_top_route.rst
 .. _r4: r4_top_route.rst
 .. _r5: r5_top_signoff.rst
+.. _r10: r10_release.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
@@ -47,3 +50,30 @@ synthesis tool's own layout estimate met the period in both S1 and S2.
 The placement in CI on commit 43b0d56 gave the top -113.9 ps (TNS -768 ps),
 missing on the 32-bit counter adders of engine_counters; run P4 placed the
 top at +24.3 ps after the counter read select became one-hot.
+
+The release run R10 gives sign-off's figures at both levels on layouts that
+it rebuilt from a clean checkout. Its DRC column is the router's count, as
+for the other route runs, and the rule deck's markers of the open ``drc`` row
+are given in its record. These records decided questions on the layouts of the
+release without a layout run of their own:
+
+====  ========  =================================================================  ===========
+Run   Commit    Question                                                           Record
+====  ========  =================================================================  ===========
+R6    51eaea3   Where the engines' current enters the top grid, M7 straps moved    r6_
+                onto the engines' pitch (sign-off drop 2.196% to 1.28%)
+R7    51eaea3   Extraction with via resistance in the flow (tried, not taken)      r7_
+R8    632622b   Why the stream inputs carry hold buffers                           r8_
+R9    51eaea3   Rule deck markers at the top, other draws of windows               r9_
+V1    20a029b   Timing views against the routed layouts                            v1_
+C1    18dfb1d   CI steps side by side, with coverage                               c1_
+M1    c9cc727   Survivors of the mutant draws, default and seed 1                  m1_
+====  ========  =================================================================  ===========
+
+.. _r6: r6_top_drop.rst
+.. _r7: r7_via_extraction.rst
+.. _r8: r8_input_capture.rst
+.. _r9: r9_drc.rst
+.. _v1: v1_views.rst
+.. _c1: c1_ci_time.rst
+.. _m1: m1_mutants.rst

@@ -4,19 +4,19 @@ hosur_ldpc,bench_mean_iterations,5.8
 hosur_ldpc,bench_peak_iterations,20
 hosur_ldpc,bench_steady_end_ns,12339.4
 hosur_ldpc,bench_steady_start_ns,2844.5
-hosur_ldpc,cell_area_um2,4833.12
+hosur_ldpc,cell_area_um2,4835.46
 hosur_ldpc,core_area_um2,403897
 hosur_ldpc,die_area_um2,406720
 hosur_ldpc,excepted_endpoints,328
 hosur_ldpc,exceptions,10
-hosur_ldpc,hold_slack_ns,0.009606
+hosur_ldpc,hold_slack_ns,0.008742
 hosur_ldpc,max_delays_ns,15.709
 hosur_ldpc,period_ns,0.709
-hosur_ldpc,power_mw,656.477
-hosur_ldpc,setup_slack_ns,0.021047
+hosur_ldpc,power_mw,656.545
+hosur_ldpc,setup_slack_ns,0.023303
 hosur_ldpc,synth_cells,15563
 hosur_ldpc,timed_endpoints,25104
-hosur_ldpc,wire_length_um,1.07763e+06
+hosur_ldpc,wire_length_um,1.07465e+06
 ldpc_engine,cell_area_um2,9341.79
 ldpc_engine,core_area_um2,23992.8
 ldpc_engine,die_area_um2,43226.7
