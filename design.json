@@ -71,7 +71,8 @@
       "+test=apb_reset +seed=6",
       "+test=reset_both +seed=7 +verilator+rand+reset+2",
       "+test=reset_step +seed=8",
-      "+test=apb_errors +seed=9"
+      "+test=apb_errors +seed=9",
+      "+test=zero_groups"
     ]
   },
   "spec": "doc/specification.rst",

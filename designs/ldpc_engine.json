@@ -51,7 +51,8 @@
       "+set=basic +reset_mid +seed=6",
       "+set=engine +reset_mid +gaps +seed=9 +verilator+rand+reset+2",
       "+set=vote3 +reshape +ready=random +gaps +seed=7",
-      "+set=vote3_high +reshape +seed=8"
+      "+set=vote3_high +reshape +seed=8",
+      "+set=zero_groups"
     ]
   },
   "spec": "doc/specification.rst",

@@ -502,14 +502,18 @@ module hosur_ldpc_tb;
 
   // Input driver
 
-  function automatic void queue_set(int slot);
-    for (int idx = 0; idx < set_codewords[slot]; idx++) begin
+  function automatic void queue_range(int slot, int first, int count);
+    for (int idx = first; idx < first + count && idx < set_codewords[slot]; idx++) begin
       job_t job;
       job.slot = slot;
       job.idx = idx;
       job.tag = in_line(slot, codeword_start[slot][idx])[279:264];
       jobs.push_back(job);
     end
+  endfunction
+
+  function automatic void queue_set(int slot);
+    queue_range(slot, 0, set_codewords[slot]);
   endfunction
 
   function automatic void queue_one(int slot, int idx);
@@ -1606,6 +1610,43 @@ module hosur_ldpc_tb;
     check_idle_state("end of sweeps");
   endtask
 
+  // One nonzero check per codeword, at the set's iteration limit. Each batch of eight goes out with the output held,
+  // so that no engine frees before the batch is placed and codeword k lands on engine k mod 8. The first four
+  // batches give every engine a codeword of each ring, which is all that the decodes need to judge every group.
+  localparam int ZERO_GROUP_BATCHES = 4;
+
+  task automatic test_zero_groups();
+    bit [ENGINES-1:0] reached;
+    read_set(0, "zero_groups");
+    if (set_codewords[0] < ZERO_GROUP_BATCHES * ENGINES)
+      fatal($sformatf("zero_groups holds %0d codewords, fewer than %0d batches", set_codewords[0], ZERO_GROUP_BATCHES));
+    start_resets(100, 8);
+    check_idle_state("after reset");
+    set_config(set_threshold[0], set_max_iter[0]);
+    for (int first = 0; first < ZERO_GROUP_BATCHES * ENGINES; first += ENGINES) begin
+      ready_mode = 3;
+      queue_range(0, first, ENGINES);
+      wait_sent(first + ENGINES);
+      ready_mode = 0;
+      wait_drained();
+      $display("cycle %0d: codewords %0d to %0d decoded", cycle, first, sent.size() - 1);
+    end
+
+    // Check the placement
+    reached = '0;
+    foreach (sent[i]) begin
+      if (sent[i].engine != sent[i].idx % ENGINES)
+        fail($sformatf("codeword %0d of zero_groups went to engine %0d", sent[i].idx, sent[i].engine));
+      else
+        reached[sent[i].engine] = 1'b1;
+    end
+    if (!(&reached)) fail($sformatf("zero_groups reached engines %b only", reached));
+    for (int e = 0; e < ENGINES; e++)
+      expect_read(12'h104 + 12'(16 * e), expect_failures[e], $sformatf("end of run FAILURES of engine %0d", e));
+    expect_read(ADDR_BUSY, 0, "end of run");
+    $display("zero_groups: %0d codewords on engines %b", sent.size(), reached);
+  endtask
+
   // Error responses and their lack of effect
   task automatic test_apb_errors();
     logic [31:0] value;
@@ -1719,6 +1760,7 @@ module hosur_ldpc_tb;
       "reset_both": test_reset_both();
       "reset_step": test_reset_step();
       "apb_errors": test_apb_errors();
+      "zero_groups": test_zero_groups();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
