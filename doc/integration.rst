@@ -404,11 +404,10 @@ Open check           What sign-off saw                                       Wha
 These weaknesses are known:
 
 * The benches catch 29 of 30 mutants of the engine's draw and 28 of 30 of the
-  cluster's (run R10). In a second draw (seed 1, run M1) one cluster mutant
-  survives in ``syndrome_file``, which makes one group of eight checks read
-  as zero, and no testbench run loads a word whose only nonzero checks lie in
-  one group. The other survivors of both draws change no output from a
-  reachable state, and each has a proof (``make formal``).
+  cluster's (run R10). The survivors of this draw and of a second one (seed
+  1, run M1) change no output from a reachable state, and each has a proof
+  (``make formal``). One survivor of the second draw did change outputs, and
+  the testbench runs added after release 1.0 catch it.
 * The engine's drop of 0.968% leaves 0.03 points to its 1% share.
 * The engine's flow extracts with vias free of resistance. Sign-off, which
   gives the vias their resistance, passes the engine with +18.1 ps of setup

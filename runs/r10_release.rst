@@ -141,7 +141,8 @@ Open
 ----
 
 * ``hosur_ldpc:drc`` stays open as a fault of the check (above).
-* One mutant of the top's seed-1 draw survives (run M1).
+* One mutant of the top's seed-1 draw survived this commit's benches, and
+  the runs of commit 190cd5d catch it (run M1).
 * The engine flow's extraction without via resistance (run R7), the surplus
   hold buffers on the stream inputs (run R8) and the top's slow view, which
   asks 6.3 ps more setup at ``m_axis_tready`` than its layout (run V1), stand
