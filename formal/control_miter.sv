@@ -17,99 +17,55 @@ module control_miter (
 
   localparam int OUTPUTS = 345;
 
-  logic [OUTPUTS-1:0] original;
-  logic [OUTPUTS-1:0] mutant;
+  logic [1:0][OUTPUTS-1:0] outputs;
 
-  // Both copies on the same inputs, every output in one word
-  engine_ctrl_formal u_original (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .pin_rst_n            (1'b1),
-    .first_beat           (first_beat),
-    .load_done            (load_done),
-    .load_framing         (load_framing),
-    .load_tag             (load_tag),
-    .load_threshold       (load_threshold),
-    .load_max_iter        (load_max_iter),
-    .load_block           (load_block),
-    .load_word_done       (load_word_done),
-    .load_word_shift      (load_word_shift),
-    .start_allowed        (original[0]),
-    .table_coefficient    (original[18:1]),
-    .table_row_select     (original[21:19]),
-    .table_step           (original[37:22]),
-    .ring_clear           (original[38]),
-    .ring_step            (original[39]),
-    .ring_shift           (original[55:40]),
-    .sample_select        (original[58:56]),
-    .sample_real          (original[59]),
-    .zero                 (zero),
-    .inverse_matrix       (original[167:60]),
-    .threshold            (original[170:168]),
-    .flip_real            (original[171]),
-    .coefficient_matrix   (original[279:172]),
-    .landing_select       (original[282:280]),
-    .landing_step         (original[298:283]),
-    .read_valid           (original[299]),
-    .read_set             (original[300]),
-    .read_address         (original[308:301]),
-    .write_valid          (original[309]),
-    .write_set            (original[310]),
-    .write_address        (original[318:311]),
-    .writes_pending       (original[319]),
-    .unload_start         (original[320]),
-    .unload_done          (unload_done),
-    .load_ready           (original[321]),
-    .status_tag           (original[337:322]),
-    .status_iterations    (original[342:338]),
-    .status_syndrome_zero (original[343]),
-    .status_framing       (original[344])
-  );
-
-  engine_ctrl_m244 u_mutant (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .pin_rst_n            (1'b1),
-    .first_beat           (first_beat),
-    .load_done            (load_done),
-    .load_framing         (load_framing),
-    .load_tag             (load_tag),
-    .load_threshold       (load_threshold),
-    .load_max_iter        (load_max_iter),
-    .load_block           (load_block),
-    .load_word_done       (load_word_done),
-    .load_word_shift      (load_word_shift),
-    .start_allowed        (mutant[0]),
-    .table_coefficient    (mutant[18:1]),
-    .table_row_select     (mutant[21:19]),
-    .table_step           (mutant[37:22]),
-    .ring_clear           (mutant[38]),
-    .ring_step            (mutant[39]),
-    .ring_shift           (mutant[55:40]),
-    .sample_select        (mutant[58:56]),
-    .sample_real          (mutant[59]),
-    .zero                 (zero),
-    .inverse_matrix       (mutant[167:60]),
-    .threshold            (mutant[170:168]),
-    .flip_real            (mutant[171]),
-    .coefficient_matrix   (mutant[279:172]),
-    .landing_select       (mutant[282:280]),
-    .landing_step         (mutant[298:283]),
-    .read_valid           (mutant[299]),
-    .read_set             (mutant[300]),
-    .read_address         (mutant[308:301]),
-    .write_valid          (mutant[309]),
-    .write_set            (mutant[310]),
-    .write_address        (mutant[318:311]),
-    .writes_pending       (mutant[319]),
-    .unload_start         (mutant[320]),
-    .unload_done          (unload_done),
-    .load_ready           (mutant[321]),
-    .status_tag           (mutant[337:322]),
-    .status_iterations    (mutant[342:338]),
-    .status_syndrome_zero (mutant[343]),
-    .status_framing       (mutant[344])
-  );
+  // Build the original (copy 0) and the mutant (copy 1) on the same inputs, every output in one word
+  for (genvar copy = 0; copy < 2; copy++) begin : copies
+    engine_ctrl_m244 #(.MUTANT(copy)) u_engine (
+      .clk                  (clk),
+      .rst_n                (rst_n),
+      .pin_rst_n            (1'b1),
+      .first_beat           (first_beat),
+      .load_done            (load_done),
+      .load_framing         (load_framing),
+      .load_tag             (load_tag),
+      .load_threshold       (load_threshold),
+      .load_max_iter        (load_max_iter),
+      .load_block           (load_block),
+      .load_word_done       (load_word_done),
+      .load_word_shift      (load_word_shift),
+      .start_allowed        (outputs[copy][0]),
+      .table_coefficient    (outputs[copy][18:1]),
+      .table_row_select     (outputs[copy][21:19]),
+      .table_step           (outputs[copy][37:22]),
+      .ring_clear           (outputs[copy][38]),
+      .ring_step            (outputs[copy][39]),
+      .ring_shift           (outputs[copy][55:40]),
+      .sample_select        (outputs[copy][58:56]),
+      .sample_real          (outputs[copy][59]),
+      .zero                 (zero),
+      .inverse_matrix       (outputs[copy][167:60]),
+      .threshold            (outputs[copy][170:168]),
+      .flip_real            (outputs[copy][171]),
+      .coefficient_matrix   (outputs[copy][279:172]),
+      .landing_select       (outputs[copy][282:280]),
+      .landing_step         (outputs[copy][298:283]),
+      .read_valid           (outputs[copy][299]),
+      .read_set             (outputs[copy][300]),
+      .read_address         (outputs[copy][308:301]),
+      .write_valid          (outputs[copy][309]),
+      .write_set            (outputs[copy][310]),
+      .write_address        (outputs[copy][318:311]),
+      .writes_pending       (outputs[copy][319]),
+      .unload_start         (outputs[copy][320]),
+      .unload_done          (unload_done),
+      .load_ready           (outputs[copy][321]),
+      .status_tag           (outputs[copy][337:322]),
+      .status_iterations    (outputs[copy][342:338]),
+      .status_syndrome_zero (outputs[copy][343]),
+      .status_framing       (outputs[copy][344])
+    );
+  end
 
   // Count the cycles of the reset in progress, saturating, and note the first reset
   logic [4:0] reset_cycles = '0;
@@ -140,21 +96,21 @@ module control_miter (
   always_comb begin
     if (reset_cycles != 5'd0 && reset_cycles < 5'(RESET_CYCLES)) assume (!rst_n);
     if (reset_seen && (rst_n || reset_cycles >= 5'd16)) begin
-      assert (mutant == original);
-      assert (u_mutant.state == u_original.state);
-      assert (u_mutant.settle_count == u_original.settle_count);
-      assert (u_mutant.max_iter == u_original.max_iter);
-      assert (u_mutant.zero_found == u_original.zero_found);
-      assert (u_mutant.tail == u_original.tail);
-      assert (u_mutant.active_q == u_original.active_q);
-      assert (u_mutant.real_q == u_original.real_q);
-      assert (u_mutant.word_q == u_original.word_q);
-      assert (u_mutant.iteration_q == u_original.iteration_q);
-      assert (u_mutant.select_q == u_original.select_q);
-      assert (u_mutant.landing_q == u_original.landing_q);
-      assert (u_mutant.step_q == u_original.step_q);
-      assert (u_mutant.coefficient_q == u_original.coefficient_q);
-      assert (u_mutant.inverse_q == u_original.inverse_q);
+      assert (outputs[1] == outputs[0]);
+      assert (copies[1].u_engine.state == copies[0].u_engine.state);
+      assert (copies[1].u_engine.settle_count == copies[0].u_engine.settle_count);
+      assert (copies[1].u_engine.max_iter == copies[0].u_engine.max_iter);
+      assert (copies[1].u_engine.zero_found == copies[0].u_engine.zero_found);
+      assert (copies[1].u_engine.tail == copies[0].u_engine.tail);
+      assert (copies[1].u_engine.active_q == copies[0].u_engine.active_q);
+      assert (copies[1].u_engine.real_q == copies[0].u_engine.real_q);
+      assert (copies[1].u_engine.word_q == copies[0].u_engine.word_q);
+      assert (copies[1].u_engine.iteration_q == copies[0].u_engine.iteration_q);
+      assert (copies[1].u_engine.select_q == copies[0].u_engine.select_q);
+      assert (copies[1].u_engine.landing_q == copies[0].u_engine.landing_q);
+      assert (copies[1].u_engine.step_q == copies[0].u_engine.step_q);
+      assert (copies[1].u_engine.coefficient_q == copies[0].u_engine.coefficient_q);
+      assert (copies[1].u_engine.inverse_q == copies[0].u_engine.inverse_q);
     end
   end
 

@@ -14,114 +14,69 @@ module handshake_miter (
   input  [32:0] core_response
 );
 
-  // Original path as the top wires it
-  wire [31:0] apb_prdata;
-  wire        apb_pready;
-  wire        apb_pslverr;
-  wire        request_ready;
-  wire        request_start;
-  wire [44:0] request;
-  wire        request_done;
-  wire [32:0] response;
-  wire        core_request_valid;
-  wire [44:0] core_request;
+  wire [1:0][31:0] apb_prdata;
+  wire [1:0]       apb_pready;
+  wire [1:0]       apb_pslverr;
+  wire [1:0]       core_request_valid;
+  wire [1:0][44:0] core_request;
 
-  apb_regs u_apb_regs (
-    .apb_clk       (apb_clk),
-    .reset_n       (apb_reset_n),
-    .apb_paddr     (apb_paddr),
-    .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
-    .apb_pwrite    (apb_pwrite),
-    .apb_pwdata    (apb_pwdata),
-    .apb_prdata    (apb_prdata),
-    .apb_pready    (apb_pready),
-    .apb_pslverr   (apb_pslverr),
-    .request_ready (request_ready),
-    .request_start (request_start),
-    .request       (request),
-    .request_done  (request_done),
-    .response      (response)
-  );
+  // Build the original path as the top wires it (copy 0) and the mutated one (copy 1)
+  genvar copy;
+  generate
+    for (copy = 0; copy < 2; copy = copy + 1) begin : copies
+      wire        request_ready;
+      wire        request_start;
+      wire [44:0] request;
+      wire        request_done;
+      wire [32:0] response;
 
-  // The open task starts requests at will, as if nothing but the handshake stood behind the bus
+      apb_regs u_apb_regs (
+        .apb_clk       (apb_clk),
+        .reset_n       (apb_reset_n),
+        .apb_paddr     (apb_paddr),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_pwrite    (apb_pwrite),
+        .apb_pwdata    (apb_pwdata),
+        .apb_prdata    (apb_prdata[copy]),
+        .apb_pready    (apb_pready[copy]),
+        .apb_pslverr   (apb_pslverr[copy]),
+        .request_ready (request_ready),
+        .request_start (request_start),
+        .request       (request),
+        .request_done  (request_done),
+        .response      (response)
+      );
+
+      // The open task starts requests at will, as if nothing but the handshake stood behind the bus
 `ifdef START_FREE
-  wire start = request_start_free;
+      wire start = request_start_free;
 `else
-  wire start = request_start;
+      wire start = request_start;
 `endif
 
-  cdc_handshake u_cdc_handshake (
-    .src_clk         (apb_clk),
-    .src_reset_n     (apb_reset_n),
-    .src_pin_reset_n (1'b1),
-    .src_ready       (request_ready),
-    .src_start       (start),
-    .src_request     (request),
-    .src_done        (request_done),
-    .src_response    (response),
-    .dst_clk         (core_clk),
-    .dst_reset_n     (core_reset_n),
-    .dst_pin_reset_n (1'b1),
-    .dst_valid       (core_request_valid),
-    .dst_request     (core_request),
-    .dst_served      (core_served),
-    .dst_response    (core_response)
-  );
-
-  // Mutated copy on the same inputs
-  wire [31:0] mutant_apb_prdata;
-  wire        mutant_apb_pready;
-  wire        mutant_apb_pslverr;
-  wire        mutant_request_ready;
-  wire        mutant_request_start;
-  wire [44:0] mutant_request;
-  wire        mutant_request_done;
-  wire [32:0] mutant_response;
-  wire        mutant_core_request_valid;
-  wire [44:0] mutant_core_request;
-
-  apb_regs u_mutant_apb_regs (
-    .apb_clk       (apb_clk),
-    .reset_n       (apb_reset_n),
-    .apb_paddr     (apb_paddr),
-    .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
-    .apb_pwrite    (apb_pwrite),
-    .apb_pwdata    (apb_pwdata),
-    .apb_prdata    (mutant_apb_prdata),
-    .apb_pready    (mutant_apb_pready),
-    .apb_pslverr   (mutant_apb_pslverr),
-    .request_ready (mutant_request_ready),
-    .request_start (mutant_request_start),
-    .request       (mutant_request),
-    .request_done  (mutant_request_done),
-    .response      (mutant_response)
-  );
-
-`ifdef START_FREE
-  wire mutant_start = request_start_free;
-`else
-  wire mutant_start = mutant_request_start;
-`endif
-
-  cdc_handshake_m100 u_mutant_cdc_handshake (
-    .src_clk         (apb_clk),
-    .src_reset_n     (apb_reset_n),
-    .src_pin_reset_n (1'b1),
-    .src_ready       (mutant_request_ready),
-    .src_start       (mutant_start),
-    .src_request     (mutant_request),
-    .src_done        (mutant_request_done),
-    .src_response    (mutant_response),
-    .dst_clk         (core_clk),
-    .dst_reset_n     (core_reset_n),
-    .dst_pin_reset_n (1'b1),
-    .dst_valid       (mutant_core_request_valid),
-    .dst_request     (mutant_core_request),
-    .dst_served      (core_served),
-    .dst_response    (core_response)
-  );
+      // Select the copy by a port, since this front end cannot set a parameter on a module that
+      // the RTL front end has already elaborated
+      cdc_handshake_m100 u_cdc_handshake (
+        .mutant          (copy == 1),
+        .src_clk         (apb_clk),
+        .src_reset_n     (apb_reset_n),
+        .src_pin_reset_n (1'b1),
+        .src_ready       (request_ready),
+        .src_start       (start),
+        .src_request     (request),
+        .src_done        (request_done),
+        .src_response    (response),
+        .dst_clk         (core_clk),
+        .dst_reset_n     (core_reset_n),
+        .dst_pin_reset_n (1'b1),
+        .dst_valid       (core_request_valid[copy]),
+        .dst_request     (core_request[copy]),
+        .dst_served      (core_served),
+        .dst_response    (core_response)
+      );
+    end
+  endgenerate
 
   // The core clock runs at 0.709 ns against the APB clock's 10 ns, so a request withdrawn by an
   // APB reset has left the core's synchronizer before the APB side can start again. Between two
@@ -146,15 +101,15 @@ module handshake_miter (
 
   always @* begin
     // The counters take the request word only with its valid, so it is compared only then
-    assert (mutant_apb_prdata == apb_prdata);
-    assert (mutant_apb_pready == apb_pready);
-    assert (mutant_apb_pslverr == apb_pslverr);
-    assert (mutant_core_request_valid == core_request_valid);
-    if (core_request_valid) assert (mutant_core_request == core_request);
+    assert (apb_prdata[1] == apb_prdata[0]);
+    assert (apb_pready[1] == apb_pready[0]);
+    assert (apb_pslverr[1] == apb_pslverr[0]);
+    assert (core_request_valid[1] == core_request_valid[0]);
+    if (core_request_valid[0]) assert (core_request[1] == core_request[0]);
 
     // An access completes, so the constraints leave the path working
 `ifdef REACH
-    cover (apb_pready && core_request_valid == 1'b0);
+    cover (apb_pready[0] && core_request_valid[0] == 1'b0);
 `endif
   end
 

@@ -1,15 +1,20 @@
 // Flip loop lane against a mutated copy
-`ifndef SORTER
-`define SORTER merge_sorter
+
+// Take the mutated module of the task for both copies, or the original where the task has none
+`ifdef SORTER
+`define SORTER_COPY(copy) `SORTER #(.MUTANT(copy))
+`else
+`define SORTER_COPY(copy) merge_sorter
 `endif
-`ifndef CANDIDATES
-`define CANDIDATES candidate_gen
+`ifdef CANDIDATES
+`define CANDIDATES_COPY(copy) `CANDIDATES #(.MUTANT(copy))
+`else
+`define CANDIDATES_COPY(copy) candidate_gen
 `endif
 
 module lane_miter (
   input  logic                 clk,
-  input  logic [62:0]          record_in,
-  input  logic [62:0]          mutant_record_in,
+  input  logic [1:0][62:0]     record_in,
   input  logic [2:0][5:0]      sample,
   input  logic [2:0][5:0][5:0] inverse_matrix,
   input  logic                 tracked
@@ -57,77 +62,45 @@ module lane_miter (
     return same;
   endfunction
 
-  // Original lane as the engine wires it
-  logic [62:0]     offered_record;
-  logic [2:0][5:0] offer;
-  logic [2:0]      score_valid;
-  logic [2:0]      score_high;
-  logic [2:0][2:0] entry_same;
-  logic [2:0]      offer_same;
-  logic [5:0]      flip_delta;
-  logic [62:0]     record_out;
+  logic [1:0][5:0]  flip_delta;
+  logic [1:0][62:0] record_out;
 
-  candidate_gen u_candidates (
-    .clk            (clk),
-    .record_in      (record_in),
-    .sample         (sample),
-    .inverse_matrix (inverse_matrix),
-    .record_out     (offered_record),
-    .offer          (offer),
-    .score_valid    (score_valid),
-    .score_high     (score_high),
-    .entry_same     (entry_same),
-    .offer_same     (offer_same)
-  );
+  // Build the original lane as the engine wires it (copy 0) and the mutated one (copy 1), each on
+  // its own record with the same samples
+  for (genvar copy = 0; copy < 2; copy++) begin : copies
+    logic [62:0]     offered_record;
+    logic [2:0][5:0] offer;
+    logic [2:0]      score_valid;
+    logic [2:0]      score_high;
+    logic [2:0][2:0] entry_same;
+    logic [2:0]      offer_same;
 
-  merge_sorter u_merge (
-    .clk         (clk),
-    .threshold   (threshold),
-    .record_in   (offered_record),
-    .offer       (offer),
-    .score_valid (score_valid),
-    .score_high  (score_high),
-    .entry_same  (entry_same),
-    .offer_same  (offer_same),
-    .flip_delta  (flip_delta),
-    .record_out  (record_out)
-  );
+    `CANDIDATES_COPY(copy) u_candidates (
+      .clk            (clk),
+      .record_in      (record_in[copy]),
+      .sample         (sample),
+      .inverse_matrix (inverse_matrix),
+      .record_out     (offered_record),
+      .offer          (offer),
+      .score_valid    (score_valid),
+      .score_high     (score_high),
+      .entry_same     (entry_same),
+      .offer_same     (offer_same)
+    );
 
-  // Mutated lane on its own record, with the same samples
-  logic [62:0]     mutant_offered_record;
-  logic [2:0][5:0] mutant_offer;
-  logic [2:0]      mutant_score_valid;
-  logic [2:0]      mutant_score_high;
-  logic [2:0][2:0] mutant_entry_same;
-  logic [2:0]      mutant_offer_same;
-  logic [5:0]      mutant_flip_delta;
-  logic [62:0]     mutant_record_out;
-
-  `CANDIDATES u_mutant_candidates (
-    .clk            (clk),
-    .record_in      (mutant_record_in),
-    .sample         (sample),
-    .inverse_matrix (inverse_matrix),
-    .record_out     (mutant_offered_record),
-    .offer          (mutant_offer),
-    .score_valid    (mutant_score_valid),
-    .score_high     (mutant_score_high),
-    .entry_same     (mutant_entry_same),
-    .offer_same     (mutant_offer_same)
-  );
-
-  `SORTER u_mutant_merge (
-    .clk         (clk),
-    .threshold   (threshold),
-    .record_in   (mutant_offered_record),
-    .offer       (mutant_offer),
-    .score_valid (mutant_score_valid),
-    .score_high  (mutant_score_high),
-    .entry_same  (mutant_entry_same),
-    .offer_same  (mutant_offer_same),
-    .flip_delta  (mutant_flip_delta),
-    .record_out  (mutant_record_out)
-  );
+    `SORTER_COPY(copy) u_merge (
+      .clk         (clk),
+      .threshold   (threshold),
+      .record_in   (offered_record),
+      .offer       (offer),
+      .score_valid (score_valid),
+      .score_high  (score_high),
+      .entry_same  (entry_same),
+      .offer_same  (offer_same),
+      .flip_delta  (flip_delta[copy]),
+      .record_out  (record_out[copy])
+    );
+  end
 
   // Follow each tracked record through the six stages from the memory read to the write-back
   logic [5:0] tags = '0;
@@ -150,22 +123,22 @@ module lane_miter (
     assume (threshold != 3'd0);
     if (tracked) begin
 `ifndef RECORD_FREE
-      assume (well_formed(record_in, HARD_IS_FREE));
+      assume (well_formed(record_in[0], HARD_IS_FREE));
 `endif
-      assume (similar(record_in, mutant_record_in));
+      assume (similar(record_in[0], record_in[1]));
     end
 
 `ifdef CHECK_TABLE
     // Entry 2 of the table entering each fold is empty, so no fold takes its match2 branch
-    if (tags[1]) assert (u_merge.table_in[2][8:6] == 3'd0);
-    if (tags[2]) assert (u_merge.table_a[2][8:6] == 3'd0);
-    if (tags[3]) assert (u_merge.table_b[2][8:6] == 3'd0);
-    if (tags[5]) assert (well_formed(record_out, 1'b0));
+    if (tags[1]) assert (copies[0].u_merge.table_in[2][8:6] == 3'd0);
+    if (tags[2]) assert (copies[0].u_merge.table_a[2][8:6] == 3'd0);
+    if (tags[3]) assert (copies[0].u_merge.table_b[2][8:6] == 3'd0);
+    if (tags[5]) assert (well_formed(record_out[0], 1'b0));
 `endif
 
     if (tags[5]) begin
-      assert (similar(record_out, mutant_record_out));
-      assert (flip_delta == mutant_flip_delta);
+      assert (similar(record_out[0], record_out[1]));
+      assert (flip_delta[0] == flip_delta[1]);
     end
   end
 

@@ -84,6 +84,35 @@ def replace_once(text, old, new, where):
     return text.replace(old, new)
 
 
+def choice(select, old, new):
+    """Pick the new text when the copy is the mutant, keeping a statement's end outside"""
+    end = ""
+    if old.endswith(";") and new.endswith(";"):
+        old, new, end = old[:-1], new[:-1], ";"
+    return f"({select} ? ({new}) : ({old})){end}"
+
+
+def add_select(text, module_name, port):
+    """Declare MUTANT, or the input port mutant, without adding a line, so that each keeps its number"""
+    header = re.search(rf"\bmodule\s+{module_name}\b(\s*import\s[^;]*;)*\s*", text)
+    index = header.end()
+    if text.startswith("#", index):
+        parameters = text.index("(", index)
+        if not port:
+            return text[:parameters + 1] + "parameter bit MUTANT = 1'b0, " + text[parameters + 1:]
+        depth = 0
+        for index in range(parameters, len(text)):
+            depth += {"(": 1, ")": -1}.get(text[index], 0)
+            if depth == 0:
+                break
+        index = text.index("(", index)
+    elif not port:
+        return text[:index] + "#(parameter bit MUTANT = 1'b0) " + text[index:]
+    if not text.startswith("(", index):
+        fail(f"module {module_name} has no port list where expected")
+    return text[:index + 1] + "input logic mutant, " + text[index + 1:]
+
+
 def strip_assertions(text):
     """Drop concurrent assertions and covers, which the formal front end does not read."""
     pattern = re.compile(r"(\w+\s*:\s*)?\b(assert|assume|cover)\s+property\s*\(")
@@ -112,8 +141,9 @@ def strip_assertions(text):
     return "".join(out)
 
 
-def mutate(name, folder):
+def mutate(name, folder, port=False):
     mutant = MUTANTS[name]
+    select = "mutant" if port else "MUTANT"
     source = Path(folder) / mutant["source"]
     lines = source.read_text().splitlines(keepends=True)
     module_name = f"{mutant['module']}_m{mutant['line']}"
@@ -124,14 +154,15 @@ def mutate(name, folder):
         fail(f"{source} declares module {mutant['module']} {len(header)} times")
     lines[header[0]] = re.sub(rf"\b{mutant['module']}\b", module_name, lines[header[0]], count=1)
 
-    # Edit the lines in place when no function copy is needed
+    # Edit the lines in place when no function copy is needed. Both copies of a proof come from
+    # this one module, so each edit keeps the old text for the original copy.
     edited = list(lines)
     for number, old, new in mutant["edits"]:
         if number > len(lines):
             fail(f"{source} has no line {number}")
-        edited[number - 1] = replace_once(lines[number - 1], old, new, f"{source}:{number}")
+        edited[number - 1] = replace_once(lines[number - 1], old, choice(select, old, new), f"{source}:{number}")
     if "function" not in mutant:
-        return module_name, "".join(edited)
+        return module_name, add_select("".join(edited), module_name, port)
 
     # Copy the function with the edited lines, and call the copy from one line only
     function = mutant["function"]
@@ -148,7 +179,7 @@ def mutate(name, folder):
     call = mutant["call_line"] - 1
     lines[call] = replace_once(lines[call], f"{function}(", f"{copy_name}(", f"{source}:{mutant['call_line']}")
     lines[end + 1:end + 1] = ["\n"] + body
-    return module_name, "".join(lines)
+    return module_name, add_select("".join(lines), module_name, port)
 
 
 def main():
@@ -156,20 +187,17 @@ def main():
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("--rtl", default=".", help="folder that holds the RTL source")
     parser.add_argument("--out", help="file to write, default MODULE_mLINE.sv")
-    parser.add_argument("--strip", action="store_true",
-                        help="drop the concurrent assertions, and write the original without them as MODULE_formal.sv")
+    parser.add_argument("--strip", action="store_true", help="drop the concurrent assertions")
+    parser.add_argument("--port", action="store_true",
+                        help="select the mutant with an input port mutant instead of the parameter MUTANT")
     args = parser.parse_args()
-    module_name, text = mutate(args.mutant, args.rtl)
+    module_name, text = mutate(args.mutant, args.rtl, args.port)
     if args.strip:
         text = strip_assertions(text)
-        mutant = MUTANTS[args.mutant]
-        original = (Path(args.rtl) / mutant["source"]).read_text()
-        original = re.sub(rf"(\bmodule\s+){mutant['module']}\b", rf"\g<1>{mutant['module']}_formal", original, count=1)
-        Path(f"{mutant['module']}_formal.sv").write_text(strip_assertions(original))
-        print(f"mutate: wrote {mutant['module']}_formal.sv without assertions")
     out = Path(args.out or f"{module_name}.sv")
     out.write_text(text)
-    print(f"mutate: wrote {out} with module {module_name}")
+    select = "input mutant" if args.port else "parameter MUTANT"
+    print(f"mutate: wrote {out} with module {module_name}, {select} 1 for the mutant and 0 for the original")
 
 
 if __name__ == "__main__":
