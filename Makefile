@@ -162,6 +162,7 @@ model:
 	python3 -m model check
 	python3 -m model selftest
 	python3 -m model cases --check
+	python3 tb/bench_sets.py --check
 
 # Hit counts of the RTL's covers in both benches
 covers:

@@ -334,17 +334,43 @@ def check_set(case_set, outcomes):
     return faults
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(prog=COMMAND, description="Generate the test case sets.")
-    parser.add_argument("sets", nargs="*", help=f"sets to write, of {', '.join(SETS)} (default all)")
+def parse_sets(argv, prog, description, sets):
+    """Names of the sets asked for on the command line, and the parsed arguments"""
+    parser = argparse.ArgumentParser(prog=prog, description=description)
+    parser.add_argument("sets", nargs="*", help=f"sets to write, of {', '.join(sets)} (default all)")
     parser.add_argument("--directory", default=CASES_DIRECTORY)
     parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing")
     arguments = parser.parse_args(argv)
 
-    names = arguments.sets or list(SETS)
-    unknown = [name for name in names if name not in SETS]
+    names = arguments.sets or list(sets)
+    unknown = [name for name in names if name not in sets]
     if unknown:
         parser.error(f"unknown set {', '.join(unknown)}")
+    return names, arguments
+
+
+def store(files, directory, check):
+    """Write a set's files, or compare them with the files on disk and return the differences"""
+    faults = []
+    if check:
+        for file_name, text in files.items():
+            path = os.path.join(directory, file_name)
+            if not os.path.exists(path):
+                faults.append(f"{path} missing")
+            else:
+                with open(path) as handle:
+                    if handle.read() != text:
+                        faults.append(f"{path} differs from the model")
+    else:
+        os.makedirs(directory, exist_ok=True)
+        for file_name, text in files.items():
+            with open(os.path.join(directory, file_name), "w") as handle:
+                handle.write(text)
+    return faults
+
+
+def main(argv=None):
+    names, arguments = parse_sets(argv, COMMAND, "Generate the test case sets.", SETS)
 
     code = Code()
     failures = 0
@@ -354,22 +380,7 @@ def main(argv=None):
         stream, outcomes = generate(code, case_set)
         faults = check_set(case_set, outcomes)
         files = render(case_set, stream, outcomes)
-        directory = os.path.join(arguments.directory, name)
-
-        if arguments.check:
-            for file_name, text in files.items():
-                path = os.path.join(directory, file_name)
-                if not os.path.exists(path):
-                    faults.append(f"{path} missing")
-                else:
-                    with open(path) as handle:
-                        if handle.read() != text:
-                            faults.append(f"{path} differs from the model")
-        else:
-            os.makedirs(directory, exist_ok=True)
-            for file_name, text in files.items():
-                with open(os.path.join(directory, file_name), "w") as handle:
-                    handle.write(text)
+        faults += store(files, os.path.join(arguments.directory, name), arguments.check)
 
         iterations = [outcome.iterations for outcome in outcomes]
         print(f"set {name}: {len(stream)} beats, iterations mean {sum(iterations) / len(iterations):.3f} "

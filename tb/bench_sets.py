@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Case sets of the testbenches beyond the model's own"""
 
-import argparse
 import os
 import random
 import sys
@@ -9,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import gf64  # noqa: E402
-from model.cases import (CASES_DIRECTORY, COMMAND, CaseSet, Spec, generate, make_sector, make_tags,  # noqa: E402
-                         render, run_codeword)
+from model.cases import (COMMAND, CaseSet, Spec, generate, make_sector, make_tags, parse_sets,  # noqa: E402
+                         render, run_codeword, store)
 from model.channel import pack_field, transmit, unpack_field  # noqa: E402
 from model.code import CIRCULANT, DATA_SYMBOLS, LANES, ROWS, WORDS, WORDS_PER_BLOCK, Code  # noqa: E402
 from model.dispatcher import BEATS, input_beats  # noqa: E402
@@ -191,15 +190,7 @@ def faults_of(case_set, outcomes):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(prog=GENERATOR, description=__doc__)
-    parser.add_argument("sets", nargs="*", help=f"sets to write, of {', '.join(SETS)} (default all)")
-    parser.add_argument("--directory", default=CASES_DIRECTORY)
-    parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing")
-    arguments = parser.parse_args(argv)
-    names = arguments.sets or list(SETS)
-    unknown = [name for name in names if name not in SETS]
-    if unknown:
-        parser.error(f"unknown set {', '.join(unknown)}")
+    names, arguments = parse_sets(argv, GENERATOR, __doc__, SETS)
 
     code = Code()
     failures = 0
@@ -218,21 +209,7 @@ def main(argv=None):
         files["summary.txt"] = files["summary.txt"].replace(f"`{COMMAND}`", f"`{GENERATOR}`", 1)
         if name == "zero_groups":
             files["summary.txt"] += zero_group_notes(code, placed)
-
-        directory = os.path.join(arguments.directory, name)
-        for file_name, text in files.items():
-            path = os.path.join(directory, file_name)
-            if arguments.check:
-                if not os.path.exists(path):
-                    faults.append(f"{path} missing")
-                else:
-                    with open(path) as handle:
-                        if handle.read() != text:
-                            faults.append(f"{path} differs from the model")
-            else:
-                os.makedirs(directory, exist_ok=True)
-                with open(path, "w") as handle:
-                    handle.write(text)
+        faults += store(files, os.path.join(arguments.directory, name), arguments.check)
 
         print(f"set {name}: {len(stream)} beats, {'FAIL' if faults else 'pass'}")
         for fault in faults:
