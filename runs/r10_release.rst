@@ -132,6 +132,25 @@ each mode), and a manifest with their sha256 at commit c9cc727 on a clean
 tree. Each of the four SDC files stood alone and was read back at every
 corner with no message.
 
+Timing views against the layouts
+--------------------------------
+
+``make check-views`` ran on the release build afterwards, as in run V1. Its
+self-test caught both bad views (a fast view against slow timing, 39
+figures, and a slow view without one input's setup arcs, 1 figure). Of the
+252 figures, 251 agree and the same one misses as in V1:
+
+::
+
+    check_views:   setup          m_axis_tready          core_clk     -178.8    -185.1     6.3  FAIL: beyond 5.0 ps
+    check_views: hosur_ldpc slow: 43 of 44 figures agree, 2 not compared
+    check_views: FAIL, 1 figures or views disagree
+
+The top's slow view asks 6.3 ps more setup at ``m_axis_tready`` than its
+layout needs, which errs on the safe side. The reset inputs, timed by a
+maximum delay, are not compared at the top. The engine's 120 figures all
+agree.
+
 Release bars
 ------------
 
