@@ -151,6 +151,20 @@ layout needs, which errs on the safe side. The reset inputs, timed by a
 maximum delay, are not compared at the top. The engine's 120 figures all
 agree.
 
+Checks after the release
+------------------------
+
+Commit 190cd5d added the ``zero_groups`` runs to both benches (run M1). On
+that commit, against the release layouts, ``signoff run ... --only
+lock,design,bench,coverage,gatesim,mutants`` passed at both levels: 15 bench
+items at each level, line and branch coverage 100%, the gate-level
+simulation of every run on the synthesized and the final netlists (24 items
+in the engine, 22 at the top), and mutants with the survivors of the
+release's draw (``merge_sorter.sv:55`` in the engine, ``merge_sorter.sv:80``
+and ``cdc_handshake.sv:100`` at the top), all of which have proofs. The
+cluster bench's runs took 33.4 s together on a loaded machine, close to the
+40 s that sign-off asks of a bench, and the engine's 7.5 s.
+
 Release bars
 ------------
 
