@@ -17,12 +17,12 @@ against the register whose arrival lies nearest that mean. At FF that is
 ``u_collector.gen_data[105]`` in the east strip, at SS
 ``u_collector.capture_data[585]``.
 
-=====  ==================================  ===================================
-Corner  Reference pin, early / late (ps)   ``in_data[62]`` clock, early / late
-=====  ==================================  ===================================
-FF     322.6 / 367.5                       318.0 / 361.4
-SS     (launch, late) 574.9                (capture, early) 499.9
-=====  ==================================  ===================================
+======  ==================================  ===================================
+Corner  Reference pin, early / late (ps)    ``in_data[62]`` clock, early / late
+======  ==================================  ===================================
+FF      322.6 / 367.5                       318.0 / 361.4
+SS      (launch, late) 574.9                (capture, early) 499.9
+======  ==================================  ===================================
 
 At FF the input registers in the west strip are clocked within 5 ps of the
 reference, so they are not late. Hold at FF compares the reference's early
