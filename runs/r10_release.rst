@@ -168,7 +168,21 @@ cluster bench's runs took 33.4 s together on a loaded machine, close to the
 Release bars
 ------------
 
-RELEASE
+``signoff run signoff/LEVEL.toml --release`` ran once at each level in the
+release checkout, each with its own output folder. Its last lines:
+
+::
+
+    SIGNOFF PASS ldpc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    FAIL  drc          3 of 5 items passed, 3304 s
+            fail rule/M4.S.2: 466 of 'Min. horizontal spacing between M4 : 40nm' at (521.75, 97.87) in hosur_ldpc, ...
+            fail rule/M4.W.3: 746 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (521.93, 94.02) in hosur_ldpc, ...
+    SIGNOFF FAIL hosur_ldpc (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The engine passes the release bars. The top fails them, because at a release
+an open row counts as a failure, and its ``drc`` row is open. Release 1.0 is
+therefore not signed off.
 
 Open
 ----
