@@ -136,6 +136,19 @@ no-such-step"`` printed the step's tail and ``CI FAIL no-such-step 0 s`` and end
 exit 2, and ``make ci CI_STEPS="synth place-engine" SYNTH=false`` printed ``CI FAIL`` for
 both steps, place-engine having run after synth failed, and ended with exit 2.
 
+After the release
+-----------------
+
+A clean clone of commit b0dd6ba, which adds the ``short`` and ``zero_groups``
+runs to both benches and the check of their case sets to ``make model``,
+ran ``.ci/run`` with an empty HOME while the top's ``--release`` run took eight
+more cores beside it::
+
+   ci: 0 of 19 steps failed, 1216 s wall time, 3021 s of steps
+
+The longest steps were mutants-top (724 s), check (668 s) and early-engine
+(256 s), and ``.ci/run`` ended with 21 passed and 0 failed.
+
 Not measured
 ------------
 
