@@ -189,32 +189,32 @@ of range. Unused bits read 0.
      - A write is refused
    * - 0x100 + 16e
      - CODEWORDS
-     - RO
+     - RC
      - 0
      - [31:0] codewords of engine e
-     - 
-     - A write is refused
+     - Any
+     - None. A write clears the counter
    * - 0x104 + 16e
      - FAILURES
-     - RO
+     - RC
      - 0
      - [31:0] codewords of engine e that ended with a nonzero syndrome
-     - 
-     - A write is refused
+     - Any
+     - None. A write clears the counter
    * - 0x108 + 16e
      - CRC_ERRORS
-     - RO
+     - RC
      - 0
      - [31:0] codewords of engine e with a CRC error
-     - 
-     - A write is refused
+     - Any
+     - None. A write clears the counter
    * - 0x10C + 16e
      - ITERATIONS
-     - RO
+     - RC
      - 0
      - [31:0] sum of the iteration fields of engine e
-     - 
-     - A write is refused
+     - Any
+     - None. A write clears the counter
 
 Engine e runs from 0 to 7, so the counters occupy 0x100 to 0x17C. Every other
 address, including one that is not a multiple of 4, is refused for reads and
@@ -224,7 +224,9 @@ the next one, which is while its ``load_ready`` is low. ENGINE_BUSY follows
 three core cycles after a core reset, and a read that waited through a core
 reset can return 0xFF. The counters count codewords whose status beat has
 been accepted on m_axis, from the fourth core cycle after that beat, and they
-wrap at 2^32. Only a core reset clears them.
+wrap at 2^32. RC marks a counter that a write clears. A write to a counter
+completes with ``apb_pslverr`` low and reads 0, its data is ignored, and it
+clears that counter alone. A core reset clears all 32.
 
 A codeword is decoded at the two configuration values in force when its first
 beat is accepted on s_axis, and its engine keeps them until its status beat.
@@ -259,6 +261,14 @@ Where requests meet
        accepted. A read returns a value that was current in some core cycle
        between the setup cycle of the read and its ``apb_pready``. Two reads
        may fall on either side of one update.
+   * - A counter write while codewords of its engine complete
+     - A status beat accepted before the setup cycle of the write is not
+       counted after the write, and one accepted after its ``apb_pready``
+       is. A beat accepted in between may or may not be counted. Beats of
+       one engine are at least 432 core cycles apart, and a write takes
+       fewer, so at most one beat is in doubt. A read after the write
+       returns the count of the beats after its ``apb_pready``, or that
+       count plus the one beat in doubt.
 
 Resets
 ======
@@ -282,12 +292,17 @@ No port accepts a transfer while the logic behind it is in reset.
        the value before the reset only if the core answered before the
        reset. A write has either taken effect before the reset, which
        undoes it, or takes effect after the reset, and a read shows which.
+       A counter write then clears its counter after the reset, so a
+       status beat accepted after the reset and before the write's
+       ``apb_pready`` may or may not be counted.
    * - ``apb_rst_n`` alone
      - The APB side returns to idle, with ``apb_pready`` and
        ``apb_pslverr`` low. Configuration and counters keep their values,
        and both streams go on. A write cut by the reset may or may not have
        taken effect. A handshake already at the core finishes there on its
-       own.
+       own. A counter write cut by the reset either clears its counter once,
+       at a core cycle between its setup cycle and the end of the reset, or
+       leaves it counting.
    * - Both
      - Everything returns to its reset value.
 
@@ -295,6 +310,15 @@ An access that starts in the first cycle after either reset ends waits until
 the logic behind it is out of reset and then completes normally. The
 minimum length of each reset is given in the HOSUR-LDPC specification,
 section Resets.
+
+Changes from release 1.0
+========================
+
+Release 1.1 makes the 32 counters clearable. In release 1.0 a write to a
+counter was refused with ``apb_pslverr`` high and had no effect, and only a
+core reset cleared the counters. Every other port, register, address and
+reset behaves as in release 1.0, and a write to ID, ENGINE_BUSY or an
+unmapped address is still refused.
 
 Engine ports
 ============
