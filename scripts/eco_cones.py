@@ -220,6 +220,57 @@ def start_reference(new, old, cell, pin, net):
     return f"start {start} {pin}"
 
 
+FROZEN_BEGIN = "# Frozen items begin"
+FROZEN_END = "# Frozen items end"
+
+
+def frozen_block(start_def, removed, added, opened):
+    """The [frozen] table and the goals of the ECO's sign-off configuration, from the count alone."""
+    names = sorted(removed)
+    lines = [FROZEN_BEGIN, "# Written by scripts/eco_cones.py from the cone count, before the layout", "[frozen]",
+             f'start = "{start_def}"',
+             'keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]',
+             "except = ["]
+    for first in range(0, len(names), 8):
+        lines.append("  " + ", ".join(f'"{name}"' for name in names[first:first + 8]) + ",")
+    lines += ["]",
+              'reason = "the cells of the 1.0 fan-in cones of the counters, the counter clock gate\'s enable and '
+              'the error bit that feed nothing else; the ECO replaces those cones by the patched netlist\'s '
+              'and sweeps these, which then drive nothing"',
+              ""]
+    goals = [
+        ("cells_added", added + (added + 9) // 10,
+         "the cells of the patched cones, and a tenth more for the buffers of the repair"),
+        ("cells_removed", len(names), "the start cells that the count finds in no other cone"),
+        ("cells_moved", 0, "every start cell is locked"),
+        ("cells_resized", 0, "every start cell is dont_touch"),
+        ("nets_rerouted", 2 * opened,
+         "twice the nets that the count opens, since the router may move a neighbour's wire for each"),
+    ]
+    for figure, bound, why in goals:
+        lines += [f"# {why[0].upper()}{why[1:]}", "[[goal]]", f'figure = "{figure}"', f"max = {bound}", ""]
+    lines[-1] = FROZEN_END
+    return "\n".join(lines)
+
+
+def update_config(path, block, check):
+    with open(path) as handle:
+        text = handle.read()
+    begin = text.find(FROZEN_BEGIN)
+    end = text.find(FROZEN_END)
+    if begin < 0 or end < begin or text.count(FROZEN_BEGIN) != 1:
+        raise EcoError(f"{path} needs one block from '{FROZEN_BEGIN}' to '{FROZEN_END}'")
+    updated = text[:begin] + block + text[end + len(FROZEN_END):]
+    if updated == text:
+        print(f"eco_cones: {path} is up to date")
+    elif check:
+        raise EcoError(f"{path} differs from the count; run make eco1-config")
+    else:
+        with open(path, "w") as handle:
+            handle.write(updated)
+        print(f"eco_cones: wrote the frozen items and goals to {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
@@ -232,6 +283,9 @@ def main():
     parser.add_argument("--prefix", default="eco", help="prefix of new cell and net names")
     parser.add_argument("--patch", required=True, help="patch for the layout script")
     parser.add_argument("--count", required=True, help="count of the cells added and removed")
+    parser.add_argument("--config", help="sign-off configuration whose frozen items and goals follow the count")
+    parser.add_argument("--start-def", help="the start layout, for the configuration")
+    parser.add_argument("--check", action="store_true", help="fail if the configuration differs from the count")
     args = parser.parse_args()
 
     try:
@@ -266,6 +320,23 @@ def main():
             reference_counts = (len(reference_cone),
                                 len(exclusive_cells(reference, reference_cone, reference_sinks)))
 
+        # Start nets that the ECO opens: those at the new cones' starts, at the changed pins and at the
+        # removed cells, less those left with no pin
+        changed_pin_set = {(name, pin) for name, pin, _ in old_pins}
+        start_nets = set()
+        for cell, pin, net in starts:
+            matches = [cell] if cell == "port" or new.cells[cell][0] in new.boxes else old.by_base[base_name(cell)]
+            start_nets.add(net if cell == "port" else old.cells[matches[0]][1][pin])
+        start_nets.update(net for _, _, net in old_pins)
+        for cell in removed:
+            start_nets.update(old.cells[cell][1].values())
+        emptied = set()
+        for net in start_nets:
+            users = old.loads.get(net, []) + ([old.driver[net]] if net in old.driver else [])
+            if old.ports.get(net) is None and all(user[0] in removed or user in changed_pin_set for user in users):
+                emptied.add(net)
+        opened = start_nets - emptied
+
         # Name every net of the new cones: a start pin, a port or a new net
         reference_of = {}
         for cell, pin, net in starts:
@@ -299,6 +370,8 @@ def main():
             f"cone_start_pins {len(starts)}",
             f"start_cone_cells {len(old_cone)}",
             f"cells_removed {len(removed)}",
+            f"start_nets_opened {len(opened)}",
+            f"nets_opened {len(opened) + len(new_nets)}",
         ]
         if reference_counts:
             counts += [f"reference_cone_cells {reference_counts[0]}", f"reference_cells_removed {reference_counts[1]}"]
@@ -306,6 +379,9 @@ def main():
             handle.write("\n".join(counts) + "\n")
         for line in counts:
             print(f"eco_cones: {line}")
+        if args.config:
+            block = frozen_block(args.start_def, removed, len(added), len(opened) + len(new_nets))
+            update_config(args.config, block, args.check)
     except (EcoError, OSError, ValueError, KeyError) as error:
         print(f"eco_cones: error: {error}")
         return 1
