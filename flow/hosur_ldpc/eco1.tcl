@@ -210,7 +210,8 @@ if {[llength $unexpected] > 0 || [llength $kept] > 0} {
   error "flow: the sweep removed [llength $unexpected] cells that the count kept ([lrange $unexpected 0 4]) and kept [llength $kept] that it removed ([lrange $kept 0 4])"
 }
 
-# Keep the start cells that stay, and the nets that the ECO does not touch, out of repair
+# Keep the start cells that stay, and the signal and clock nets that the ECO does not touch, out
+# of repair. The supply nets stay free, since the global connections skip a dont_touch net.
 set start_cells 0
 foreach inst [[block] getInsts] {
   if {[dict exists $start_status [$inst getName]]} {
@@ -220,6 +221,9 @@ foreach inst [[block] getInsts] {
 }
 set held_nets 0
 foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   if {![dict exists $touched_nets [$net getName]] && ![dict exists $new_net_names [$net getName]]} {
     $net setDoNotTouch 1
     incr held_nets
