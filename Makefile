@@ -13,6 +13,9 @@ include flow/sim_checks.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/formal.mk
+include flow/eco1.mk
+include flow/eco1_checks.mk
+include flow/eco1_bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
@@ -37,20 +40,21 @@ define write_stamp
 endef
 
 # Synthesize one level, and replace its netlist only when the new one differs, so that
-# the layout stages behind it rerun only on a change of content
+# the layout stages behind it rerun only on a change of content. The fourth argument
+# names another build folder (an ECO's).
 define run_synth
 	@$(call require_tool,$(SYNTH))
-	@mkdir -p $(BUILD_DIR)/$(1)/synth
-	@printf '%s\n' $(2) > $(BUILD_DIR)/$(1)/synth/files.txt
-	@echo "synth: $(1) from $(words $(2)) files"
-	@$(SYNTH_RUN) level=$(1) files=$(BUILD_DIR)/$(1)/synth/files.txt sdc=constraints/$(1).sdc \
-	  out=$(BUILD_DIR)/$(1)/synth netlist=$(BUILD_DIR)/$(1)/synth/$(1).v.new threads=$(THREADS) $(3) \
-	  > $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 || { tail -n 40 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-040\|FLOW-042" $(BUILD_DIR)/$(1)/synth/synth.log || true
-	@cat $(BUILD_DIR)/$(1)/synth/$(1).summary
-	@if cmp -s $(BUILD_DIR)/$(1)/synth/$(1).v.new $(BUILD_DIR)/$(1)/synth/$(1).v; \
-	  then rm -f $(BUILD_DIR)/$(1)/synth/$(1).v.new; echo "synth: $(1).v unchanged"; \
-	  else mv -f $(BUILD_DIR)/$(1)/synth/$(1).v.new $(BUILD_DIR)/$(1)/synth/$(1).v; fi
+	@mkdir -p $(or $(4),$(BUILD_DIR))/$(1)/synth
+	@printf '%s\n' $(2) > $(or $(4),$(BUILD_DIR))/$(1)/synth/files.txt
+	@echo "synth: $(1) from $(words $(2)) files into $(or $(4),$(BUILD_DIR))"
+	@$(SYNTH_RUN) level=$(1) files=$(or $(4),$(BUILD_DIR))/$(1)/synth/files.txt sdc=constraints/$(1).sdc \
+	  out=$(or $(4),$(BUILD_DIR))/$(1)/synth netlist=$(or $(4),$(BUILD_DIR))/$(1)/synth/$(1).v.new threads=$(THREADS) $(3) \
+	  > $(or $(4),$(BUILD_DIR))/$(1)/synth/synth.log 2>&1 || { tail -n 40 $(or $(4),$(BUILD_DIR))/$(1)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042" $(or $(4),$(BUILD_DIR))/$(1)/synth/synth.log || true
+	@cat $(or $(4),$(BUILD_DIR))/$(1)/synth/$(1).summary
+	@if cmp -s $(or $(4),$(BUILD_DIR))/$(1)/synth/$(1).v.new $(or $(4),$(BUILD_DIR))/$(1)/synth/$(1).v; \
+	  then rm -f $(or $(4),$(BUILD_DIR))/$(1)/synth/$(1).v.new; echo "synth: $(1).v unchanged"; \
+	  else mv -f $(or $(4),$(BUILD_DIR))/$(1)/synth/$(1).v.new $(or $(4),$(BUILD_DIR))/$(1)/synth/$(1).v; fi
 	@touch $@
 endef
 
@@ -180,7 +184,8 @@ mutants-top:
 # Every step of CI, each with its own log in build/ci and one line when it ends. A
 # mutants step that ends open on a listed pending row passes.
 CI_STEPS ?= model bench-engine bench-top covers mutants-engine mutants-top synth place-engine engine-route \
-            engine-gds engine-views place-top top-route top-gds top-views early-engine early-top check equiv
+            engine-gds engine-views place-top top-route top-gds top-views early-engine early-top check equiv \
+            eco1-bench eco1-covers eco1-mutants eco1-route eco1-equiv
 CI_DIR := $(BUILD_DIR)/ci
 CI_TARGETS := $(addprefix ci-,$(CI_STEPS))
 
@@ -202,9 +207,10 @@ ci:
 	  test $$failed -eq 0
 
 # Order of the steps. A step waits for the steps in CI_STEPS that make its inputs. The
-# steps beside the layout also run in two chains, so that their threads stay bounded
-# however long each takes. A failed step does not hold back the steps behind it, which
-# then fail on their own.
+# steps beside the layout also run in chains, so that their threads stay bounded however
+# long each takes. The ECO's bench follows the model, its mutants follow the top's, and
+# its covers follow its equivalence. A failed step does not hold back the steps behind
+# it, which then fail on their own.
 ci_steps = $(filter $(addprefix ci-,$(1)),$(CI_TARGETS))
 
 ci-mutants-engine: $(call ci_steps,bench-engine)
@@ -221,6 +227,15 @@ ci-early-top: $(call ci_steps,place-top covers)
 ci-check: $(call ci_steps,top-route engine-gds)
 ci-equiv: $(call ci_steps,top-views)
 
+# The ECO's bench writes its patched sources, which the other ECO steps then read. The
+# ECO's layout also waits for the top's GDS and views, so that it adds no layout threads
+# while the checks start.
+ci-eco1-bench: $(call ci_steps,model)
+ci-eco1-mutants: $(call ci_steps,mutants-top eco1-bench)
+ci-eco1-route: $(call ci_steps,top-route top-gds top-views engine-views eco1-bench)
+ci-eco1-equiv: $(call ci_steps,eco1-route)
+ci-eco1-covers: $(call ci_steps,eco1-equiv covers eco1-bench)
+
 # Threads and make jobs of each step, about 15 threads in all. The layout stages keep the
 # default THREADS of 4, so that they repeat the layouts of a serial run.
 CI_THREADS_model := 1
@@ -232,6 +247,9 @@ CI_THREADS_early-engine := 2
 CI_THREADS_early-top := 2
 CI_THREADS_check := 2
 CI_THREADS_equiv := 2
+CI_THREADS_eco1-bench := 2
+CI_THREADS_eco1-mutants := 4
+CI_THREADS_eco1-equiv := 2
 CI_JOBS_engine-route := 2
 CI_JOBS_top-route := 2
 CI_JOBS_check := 3
@@ -252,6 +270,8 @@ CI_OWNS_place-top := $(TOP_STAMPS)/synth.sha256
 CI_OWNS_top-route := $(TOP_STAGE_STAMPS)/clock.sha256 $(TOP_STAGE_STAMPS)/route.sha256
 CI_OWNS_top-gds := $(TOP_STAGE_STAMPS)/gds.sha256
 CI_OWNS_top-views := $(TOP_STAGE_STAMPS)/views.sha256
+CI_STAMPS += $(ECO1_STAMPS)/synth.sha256 $(ECO1_STAMPS)/route.sha256
+CI_OWNS_eco1-route := $(ECO1_STAMPS)/synth.sha256 $(ECO1_STAMPS)/route.sha256
 
 # Run one step in a make of its own. It reads the makefiles when the step starts, so the
 # top's synthesis finds the engine's view once that exists. The parent's job slots are

@@ -8,7 +8,6 @@ ROUTED_ENGINE := $(BUILD_DIR)/ldpc_engine/route/ldpc_engine
 ROUTED_TOP := $(BUILD_DIR)/hosur_ldpc/route/hosur_ldpc
 ENGINE_ABSTRACT := $(BUILD_DIR)/ldpc_engine/abstract/ldpc_engine.lef
 FLAT_DIR := $(BUILD_DIR)/hosur_ldpc/flat
-FLAT_INPUTS := $(ROUTED_TOP).v $(ROUTED_TOP).spef $(ROUTED_ENGINE).v $(ROUTED_ENGINE).spef
 FLAT_RUNS := slow_func fast_func slow_shift fast_shift
 TARGET_INPUTS := $(ROUTED_ENGINE).def $(ROUTED_TOP).def $(ENGINE_ABSTRACT)
 
@@ -21,21 +20,26 @@ require_files = for file in $(1); do test -f $$file || { echo "error: $$file is 
 # Flat timing of the top with every engine copy, one corner and mode a session
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).txt)
 
-$(FLAT_DIR)/timing_%.txt: scripts/flat_timing.tcl constraints/hosur_ldpc.sdc constraints/ldpc_engine.sdc \
-                          $(wildcard $(FLAT_INPUTS))
-	@$(call require_files,$(FLAT_INPUTS))
-	@mkdir -p $(@D)
-	@echo "flat-timing: $* on $(ROUTED_TOP) with its eight engines"
-	@start=$$(date +%s); \
-	  FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) FLAT_REPORT_DIR=$(FLAT_DIR)/$* \
-	  FLAT_TOP_NETLIST=$(ROUTED_TOP).v FLAT_TOP_SPEF=$(ROUTED_TOP).spef \
+# Rules for one routed top: $(call flat_timing_rules,report folder,routed top)
+define flat_timing_rules
+$(1)/timing_%.txt: scripts/flat_timing.tcl constraints/hosur_ldpc.sdc constraints/ldpc_engine.sdc \
+                   $(wildcard $(2).v $(2).spef $(ROUTED_ENGINE).v $(ROUTED_ENGINE).spef)
+	@$$(call require_files,$(2).v $(2).spef $(ROUTED_ENGINE).v $(ROUTED_ENGINE).spef)
+	@mkdir -p $$(@D)
+	@echo "flat-timing: $$* on $(2) with its eight engines"
+	@start=$$$$(date +%s); \
+	  FLAT_CORNER=$$(word 1,$$(subst _, ,$$*)) FLAT_MODE=$$(word 2,$$(subst _, ,$$*)) FLAT_REPORT_DIR=$(1)/$$* \
+	  FLAT_TOP_NETLIST=$(2).v FLAT_TOP_SPEF=$(2).spef \
 	  FLAT_ENGINE_NETLIST=$(ROUTED_ENGINE).v FLAT_ENGINE_SPEF=$(ROUTED_ENGINE).spef \
-	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $@.log 2>&1; \
-	  status=$$?; \
-	  grep "^figure\|^flat_timing" $@.log > $@; \
-	  cat $@; \
-	  echo "flat-timing: $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
-	  if [ $$status -ne 0 ]; then rm -f $@; exit $$status; fi
+	  timeout $$(CHECK_TIMEOUT) $$(PNR_RUN) -no_splash -threads $$(THREADS) scripts/flat_timing.tcl > $$@.log 2>&1; \
+	  status=$$$$?; \
+	  grep "^figure\|^flat_timing" $$@.log > $$@; \
+	  cat $$@; \
+	  echo "flat-timing: $$* took $$$$(( $$$$(date +%s) - start )) s, exit $$$$status"; \
+	  if [ $$$$status -ne 0 ]; then rm -f $$@; exit $$$$status; fi
+endef
+
+$(eval $(call flat_timing_rules,$(FLAT_DIR),$(ROUTED_TOP)))
 
 # Utilization, channels and SLVT share on the routed layouts
 check-targets: scripts/check_targets.py scripts/check_floorplan.py $(wildcard $(TARGET_INPUTS))
@@ -77,9 +81,15 @@ check-memory-vias: $(ROUTED_ENGINE).gds $(ROUTED_ENGINE).def
 # Static drop of the top with each engine's power from its recorded sign-off run, drawn
 # along its supply pins
 ENGINE_POWER_MW = $(shell awk -F, '$$1 == "ldpc_engine" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
-top-ir: $(ROUTED_TOP).def $(ROUTED_TOP).spef $(BUILD_DIR)/hosur_ldpc/power/hosur_ldpc.odb scripts/top_ir.tcl
-	@test -n "$(ENGINE_POWER_MW)" || { echo "top_ir: runs/signoff.csv gives no engine power"; exit 1; }
-	IR_ENGINE_MW=$(ENGINE_POWER_MW) timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $(THREADS) \
-	  -exit scripts/top_ir.tcl > $(BUILD_DIR)/hosur_ldpc/top_ir.log 2>&1; status=$$?; \
-	  grep "^top_ir\|^figure" $(BUILD_DIR)/hosur_ldpc/top_ir.log; \
-	  test $$status -eq 0 || { tail -5 $(BUILD_DIR)/hosur_ldpc/top_ir.log; exit 1; }
+
+# Rule for one routed top: $(call top_ir_rule,target,routed top,log folder[,environment])
+define top_ir_rule
+$(1): $(2).def $(2).spef $(BUILD_DIR)/hosur_ldpc/power/hosur_ldpc.odb scripts/top_ir.tcl
+	@test -n "$$(ENGINE_POWER_MW)" || { echo "top_ir: runs/signoff.csv gives no engine power"; exit 1; }
+	$(strip $(4) IR_ENGINE_MW=$$(ENGINE_POWER_MW)) timeout $$(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $$(THREADS) \
+	  -exit scripts/top_ir.tcl > $(3)/top_ir.log 2>&1; status=$$$$?; \
+	  grep "^top_ir\|^figure" $(3)/top_ir.log; \
+	  test $$$$status -eq 0 || { tail -5 $(3)/top_ir.log; exit 1; }
+endef
+
+$(eval $(call top_ir_rule,top-ir,$(ROUTED_TOP),$(BUILD_DIR)/hosur_ldpc))

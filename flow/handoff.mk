@@ -1,4 +1,4 @@
-# Hand-off views of both levels
+# Hand-off views of the engine and both tops
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
@@ -16,39 +16,49 @@ handoff_names = $(1).gds $(1).v $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1
 HANDOFF_MACROS_$(ENGINE_LEVEL) :=
 HANDOFF_MACROS_$(TOP_LEVEL) := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(ENGINE_LEVEL)/abstract/$(ENGINE_LEVEL)_$(corner).lib)
 
-# Rules of one level, on its routed database and views, so that stale ones are made again
+# Rules of one level's folder, on its routed database and views, so that stale ones are
+# made again: $(call handoff_level,folder,level,build folder[,environment])
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD_DIR)/$(1)/route/$(1).gds
+$(HANDOFF_DIR)/$(1)/$(2).gds: $(3)/$(2)/route/$(2).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD_DIR)/$(1)/route/$(1).v
+$(HANDOFF_DIR)/$(1)/$(2).v: $(3)/$(2)/route/$(2).v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(BUILD_DIR)/$(1)/abstract/$(1).lef
+$(HANDOFF_DIR)/$(1)/$(2).lef: $(3)/$(2)/abstract/$(2).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(BUILD_DIR)/$(1)/abstract/$(1)_%.lib
+$(HANDOFF_DIR)/$(1)/$(2)_%.lib: $(3)/$(2)/abstract/$(2)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Extract each corner in a session of its own
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(BUILD_DIR)/$(1)/route/$(1).odb scripts/handoff_spef.tcl
-	$$(call run_pnr,scripts/handoff_spef.tcl,$(HANDOFF_WORK)/$(1)/spef_$$*.log,HANDOFF_LEVEL=$(1) CORNER=$$* HANDOFF_SPEF=$$@)
+$(HANDOFF_DIR)/$(1)/$(2)_%.spef: $(3)/$(2)/route/$(2).odb scripts/handoff_spef.tcl
+	$$(call run_pnr,scripts/handoff_spef.tcl,$(HANDOFF_WORK)/$(1)/spef_$$*.log,$(strip $(4) HANDOFF_LEVEL=$(2) CORNER=$$* HANDOFF_SPEF=$$@))
 
 # Write each mode's constraints from the routed timing, then hold them to standing alone
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(BUILD_DIR)/$(1)/route/$(1).odb $(BUILD_DIR)/$(1)/route/$(1).spef \
-                                $(BUILD_DIR)/$(1)/route/$(1).v constraints/$(1).sdc $(HANDOFF_MACROS_$(1)) \
+$(HANDOFF_DIR)/$(1)/$(2)_%.sdc: $(3)/$(2)/route/$(2).odb $(3)/$(2)/route/$(2).spef \
+                                $(3)/$(2)/route/$(2).v constraints/$(2).sdc $(HANDOFF_MACROS_$(2)) \
                                 scripts/handoff_sdc.tcl scripts/handoff_check_sdc.py scripts/handoff_read_sdc.tcl
-	$$(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$$*.log,HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_SDC=$$@)
-	python3 scripts/handoff_check_sdc.py --build $(BUILD_DIR) --work $(HANDOFF_WORK)/$(1) $(1) $$@
+	$$(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$$*.log,$(strip $(4) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$* HANDOFF_SDC=$$@))
+	python3 scripts/handoff_check_sdc.py --build $(3) --work $(HANDOFF_WORK)/$(1) $(2) $$@
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(level),$(BUILD_DIR))))
 
 HANDOFF_NAMES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_names,$(level))))
+
+# The 1.1 top, laid out by ECO 1 in a build folder of its own beside the 1.0 engine. Its
+# scripts take that folder for BUILD_DIR.
+HANDOFF_ECO1 := hosur_ldpc_eco1
+HANDOFF_ECO1_BUILD := $(BUILD_DIR)/eco1
+
+$(eval $(call handoff_level,$(HANDOFF_ECO1),$(TOP_LEVEL),$(HANDOFF_ECO1_BUILD),BUILD_DIR=$(HANDOFF_ECO1_BUILD)))
+
+HANDOFF_NAMES += $(addprefix $(HANDOFF_ECO1)/,$(call handoff_names,$(TOP_LEVEL)))
 
 # Every deliverable and the manifest, which is written afresh each time for the commit at hand
 handoff: handoff-selftest $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
@@ -58,14 +68,25 @@ handoff: handoff-selftest $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
 handoff-selftest: $(BUILD_DIR)/$(ENGINE_LEVEL)/route/$(ENGINE_LEVEL).v scripts/handoff_check_sdc.py
 	python3 scripts/handoff_check_sdc.py --selftest --build $(BUILD_DIR) --work $(HANDOFF_WORK)/selftest
 
-# Timing views against each level's routed timing, one corner a session
+# Timing views against each level's routed timing, one corner a session. The release's
+# levels and the 1.1 top are checked apart, so that make -k shows both when one fails.
 VIEW_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD_DIR)/$(level)/route/$(level).v $(BUILD_DIR)/$(level)/route/$(level).spef \
                  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(level)/abstract/$(level)_$(corner).lib))
+ECO1_VIEW_INPUTS := $(addprefix $(HANDOFF_ECO1_BUILD)/$(TOP_LEVEL)/,route/$(TOP_LEVEL).v route/$(TOP_LEVEL).spef \
+                      $(foreach corner,$(HANDOFF_CORNERS),abstract/$(TOP_LEVEL)_$(corner).lib))
 
-check-views: $(wildcard $(VIEW_INPUTS))
+.PHONY: check-views-release check-views-eco1
+check-views: check-views-release check-views-eco1
+
+check-views-release: $(wildcard $(VIEW_INPUTS))
 	@$(call require_files,$(VIEW_INPUTS))
 	python3 scripts/check_views.py --selftest --build $(BUILD_DIR) --threads $(THREADS)
 	python3 scripts/check_views.py --build $(BUILD_DIR) --threads $(THREADS) --figures $(BUILD_DIR)/check_views/figures.json
+
+check-views-eco1: $(wildcard $(ECO1_VIEW_INPUTS))
+	@$(call require_files,$(ECO1_VIEW_INPUTS))
+	python3 scripts/check_views.py --build $(HANDOFF_ECO1_BUILD) --levels $(TOP_LEVEL) --threads $(THREADS) \
+	  --work $(HANDOFF_ECO1_BUILD)/$(TOP_LEVEL)/check_views --figures $(HANDOFF_ECO1_BUILD)/$(TOP_LEVEL)/check_views/figures.json
 
 # Check that a fast view against slow timing, and a view short of one port's arcs, fail
 check-views-selftest: $(wildcard $(VIEW_INPUTS))

@@ -21,10 +21,15 @@ scan-shift-engine: $(wildcard $(ENGINE_ROUTED))
 	$(CHECK_ENV) python3 scripts/scan_shift.py $(ENGINE_LEVEL) $(ENGINE_ROUTED) --simulator $(SIM_SCRIPT) \
 	  --work $(CHECK_DIR)/$(ENGINE_LEVEL)/scan_shift
 
-scan-shift-top: $(wildcard $(TOP_ROUTED) $(ENGINE_ROUTED))
-	@$(call require_netlists,$(TOP_ROUTED) $(ENGINE_ROUTED))
-	$(CHECK_ENV) python3 scripts/scan_shift.py $(TOP_LEVEL) $(TOP_ROUTED) --engine $(ENGINE_ROUTED) \
-	  --simulator $(SIM_SCRIPT) --work $(CHECK_DIR)/$(TOP_LEVEL)/scan_shift
+# Rule for one routed top: $(call scan_shift_top,target,top netlist,work folder)
+define scan_shift_top
+$(1): $(wildcard $(2) $(ENGINE_ROUTED))
+	@$$(call require_netlists,$(2) $(ENGINE_ROUTED))
+	$$(CHECK_ENV) python3 scripts/scan_shift.py $(TOP_LEVEL) $(2) --engine $(ENGINE_ROUTED) \
+	  --simulator $$(SIM_SCRIPT) --work $(3)
+endef
+
+$(eval $(call scan_shift_top,scan-shift-top,$(TOP_ROUTED),$(CHECK_DIR)/$(TOP_LEVEL)/scan_shift))
 
 # Check that swapped scan inputs and a flop out of scan mode fail, and an inverter passes
 scan-shift-selftest: $(wildcard $(ENGINE_ROUTED))
@@ -39,19 +44,25 @@ xcheck-engine:
 	$(CHECK_ENV) python3 scripts/xcheck.py $(ENGINE_LEVEL) $(ENGINE_RTL) --simulator $(SIM_SCRIPT) \
 	  --work $(CHECK_DIR)/$(ENGINE_LEVEL)/xcheck/rtl
 
-xcheck-top:
-	$(CHECK_ENV) python3 scripts/xcheck.py $(TOP_LEVEL) $(TOP_RTL) --simulator $(SIM_SCRIPT) \
-	  --work $(CHECK_DIR)/$(TOP_LEVEL)/xcheck/rtl
+# Rules for one top, on its RTL and on its routed netlist:
+# $(call xcheck_top,RTL target,sources,netlist target,top netlist,work folder)
+define xcheck_top
+$(1):
+	$$(CHECK_ENV) python3 scripts/xcheck.py $(TOP_LEVEL) $(2) --simulator $$(SIM_SCRIPT) \
+	  --work $(5)/rtl
+
+$(3): $(wildcard $(4) $(ENGINE_ROUTED))
+	@$$(call require_netlists,$(4) $(ENGINE_ROUTED))
+	$$(CHECK_ENV) python3 scripts/xcheck.py $(TOP_LEVEL) $(4) $(ENGINE_ROUTED) --netlist \
+	  --simulator $$(SIM_SCRIPT) --work $(5)/netlist
+endef
+
+$(eval $(call xcheck_top,xcheck-top,$$(TOP_RTL),xcheck-top-netlist,$(TOP_ROUTED),$(CHECK_DIR)/$(TOP_LEVEL)/xcheck))
 
 xcheck-engine-netlist: $(wildcard $(ENGINE_ROUTED))
 	@$(call require_netlists,$(ENGINE_ROUTED))
 	$(CHECK_ENV) python3 scripts/xcheck.py $(ENGINE_LEVEL) $(ENGINE_ROUTED) --netlist --simulator $(SIM_SCRIPT) \
 	  --work $(CHECK_DIR)/$(ENGINE_LEVEL)/xcheck/netlist
-
-xcheck-top-netlist: $(wildcard $(TOP_ROUTED) $(ENGINE_ROUTED))
-	@$(call require_netlists,$(TOP_ROUTED) $(ENGINE_ROUTED))
-	$(CHECK_ENV) python3 scripts/xcheck.py $(TOP_LEVEL) $(TOP_ROUTED) $(ENGINE_ROUTED) --netlist \
-	  --simulator $(SIM_SCRIPT) --work $(CHECK_DIR)/$(TOP_LEVEL)/xcheck/netlist
 
 # Check that the reset check fails on a copy of the RTL with one reset removed
 xcheck-selftest:

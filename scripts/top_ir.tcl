@@ -3,6 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/hosur_ldpc/setup.tcl
 set out_dir [env_or IR_DIR $build_dir/ir]
+set route_dir [env_or IR_ROUTE_DIR $build_dir/route]
 set piece [env_or IR_PIECE_UM 5.4]
 set limit_pct [env_or IR_LIMIT_PCT 2.0]
 set volts [env_or IR_VOLTS 0.7]
@@ -51,9 +52,10 @@ set engine_lef [file join $out_dir $engine.lef]
 set pieces [split_supply_pins [lindex $engine_lefs 0] $engine_lef $piece]
 puts "top_ir: engine supply pins in $pieces pieces of at most $piece um"
 read_views [dict create slow SS] [list $engine_lef] [dict create slow [dict get $engine_libs slow]]
-read_def $build_dir/route/$design.def
+puts "top_ir: routed layout and parasitics from $route_dir"
+read_def $route_dir/$design.def
 read_sdc $sdc_file
-read_spef $build_dir/route/$design.spef
+read_spef $route_dir/$design.spef
 
 # Take the platform's wire model, and give M8 and M9 the extraction rules' resistance,
 # which the platform leaves out
