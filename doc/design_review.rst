@@ -206,3 +206,94 @@ resets, and four more cases failed.
        acknowledge to capture.
      - Cluster bench, run ``test=reset_step,seed=8``, and the snapshot
        stability assertion in ``cdc_handshake``.
+
+ECO 1 review
+============
+
+The ECO 1 section of the plan was checked against the requirements and the
+released RTL before the ECO's work began. Concrete cases were worked through
+the clear, its meeting with status events, the layout method and the goals.
+Five cases failed, and the plan was fixed. The fixes are part of the
+HOSUR-LDPC specification, section ECO 1: counter clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 27 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R11
+     - High
+     - A write to ITERATIONS of engine 2 (0x12C) has its access cycle C
+       while the event of engine 2 from cycle C - 2 is in the update stage.
+       A clear that zeroed the operand in flight, so that this event counts
+       from zero, changes the next state of the select and update
+       registers. The ECO must then copy the four 32-bit sums and the
+       one-of-eight counter read. A synthesis of those sums once built a
+       chain that missed setup by 62 ps at ``update_iteration_sum[31]``
+       (run R7), and a repair of the touched paths alone could not recover
+       it.
+     - The select and update stages stay as in 1.0. The clear holds the
+       counter at zero in the access cycle and the two after it, with
+       priority over a write-back, so the event of C - 2 is lost. Only the
+       counter registers, the clock gate's enable and the error bit change
+       (HOSUR-LDPC specification, section ECO 1: counter clear).
+     - Run E1 (planned), with the changed registers and the setup of the
+       ECO top at SS before and after repair. Cluster bench of the ECO
+       configuration, run ``test=counter_clear,seed=10``, with a clear in
+       each core cycle from three before to three after a status event of
+       the same engine, and the covers ``clear_event_seen``,
+       ``clear_select_seen`` and ``clear_update_seen``.
+   * - R12
+     - Medium
+     - A status beat is accepted 30 core cycles after the setup cycle of a
+       write that clears the CODEWORDS counter of its engine. Whether it is
+       counted depends on where the synchronizers place the request, which
+       no port shows, so a testbench written from the interface cannot
+       know whether a read after the write returns 1 or 0.
+     - The interface states the rule at the ports, with at most one beat in
+       doubt (HOSUR-LDPC interface, section Where requests meet).
+     - Cluster bench of the ECO configuration, run
+       ``test=counter_clear,seed=10``. Every read after a clear is checked
+       against the stated value, or against the two allowed values when a
+       beat is in doubt.
+   * - R13
+     - Medium
+     - Goals taken from an estimate of one added gate per changed bit
+       (about 1,300 cells) fail at once. Replacing the cone of a changed
+       register adds its new cone and removes the old one, at least one
+       cell each way for each of the 1,024 counter bits.
+     - The size is counted from the cones before the first run
+       (``scripts/eco_cones.py``), 2,222 cells added and 1,781 removed, and
+       the frozen items and goals are written from that count (HOSUR-LDPC
+       specification, section ECO 1: counter clear).
+     - Run E1 (planned) compares the count with ``cells_added`` and
+       ``cells_removed`` of the ECO sign-off. The layout script fails unless
+       its sweep removes exactly the counted cells.
+   * - R14
+     - Low
+     - Repair upsizes a start cell that drives a counter select bit, which
+       gains 32 new loads (the bits of the counter that it clears).
+       Legalization then moves the cell, and the kept placement of the
+       ``[frozen]`` table fails.
+     - Every start cell is locked and dont_touch through the ECO's
+       placement and repair, so repair only inserts buffers and sizes new
+       cells. The goals ``cells_moved`` and ``cells_resized`` are 0
+       (HOSUR-LDPC specification, section ECO 1: counter clear).
+     - The frozen check of the ECO sign-off and its ``cells_moved``
+       figure.
+   * - R15
+     - Low
+     - Run ``test=apb_errors,seed=9`` of the released cluster bench writes
+       0x5A5A0001 to the counters at 0x100, 0x104, 0x108, 0x13C and 0x17C
+       and fails on ``write to read-only 100 accepted``. A bench patch that
+       only adds tests therefore fails the ECO configuration on its first
+       run.
+     - The bench patch turns that part into a check that each write
+       completes with ``apb_pslverr`` low and clears its counter, and keeps
+       ID, ENGINE_BUSY and unmapped addresses in the refusal test
+       (HOSUR-LDPC specification, section ECO 1: counter clear).
+     - The bench check of the ECO's sign-off configuration.

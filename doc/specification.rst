@@ -982,3 +982,149 @@ registers and outputs, except in the first sixteen cycles of a later reset.
 The other control registers of the engine are then held in reset, the
 syndrome ring's clock enable among them, and the data pipelines refill
 before the reset ends.
+
+ECO 1: counter clear
+====================
+
+Release 1.1 makes the 32 counter registers clearable by a write, as an ECO
+on the routed top of release 1.0 (commit c9cc727, run R10). An APB write to
+a counter register at 0x100 + 16e + 4k (engine e from 0 to 7, counter k from
+0 to 3) clears that counter to 0 and completes with ``apb_pslverr`` low. Its
+data is ignored. Reads, the configuration registers and the refusal of
+writes to ID, ENGINE_BUSY and unmapped addresses are unchanged. No port,
+register address or crossing is added, because the write reaches
+``engine_counters`` through the request handshake that every access already
+uses. The engine is not touched, and the top keeps the GDS, LEF and Liberty
+views of the 1.0 engine.
+
+Clear against a status event
+----------------------------
+
+The counters update by read, add and write back over three core cycles. An
+event in cycle t reads the four counters of its engine at the end of t, the
+select stage adds in t + 1, and the update stage writes the sums back at the
+end of t + 2. These stages and their adders are those of release 1.0.
+
+Let C be the access cycle of the write, in which ``access_valid`` is high.
+The clear holds the written counter at zero in C, C + 1 and C + 2 (the
+cycles of ``access_valid``, ``reply_valid`` and ``served``) and takes
+priority over a write-back. It is gated by the held ``access_write`` and
+``access_counter_select``, which stay stable until the next request. An
+event that reads the counter in or before C is therefore lost, and one that
+reads it later counts from zero.
+
+================  ================  ==========================  =================
+Event cycle t     Counter read      Write-back at end of t + 2  Outcome
+================  ================  ==========================  =================
+C - 3 or earlier  Before the clear  Lands before the clear      Lost
+C - 2 to C        Before the clear  Overridden by the clear     Lost
+C + 1 or later    After the clear   Lands after the clear       Counted from zero
+================  ================  ==========================  =================
+
+Only the 1,024 counter register bits, the enable of the counter clock gate
+and the error bit ``reply_error`` change, and no flop is added. The clock
+gate also opens in the cycles of a clear, and a counter write no longer sets
+``reply_error``. You find the rule that this gives at the ports in the
+HOSUR-LDPC interface, section Where requests meet.
+
+The clear tests must hit the three covers of the patched RTL, in which a
+clear of an engine's counters meets that engine's event as it reads them
+(``clear_event_seen``, t from C to C + 2), adds (``clear_select_seen``,
+C - 1 to C + 1) and writes back (``clear_update_seen``, C - 2 to C).
+
+Method
+------
+
+The RTL change is a patch of ``engine_counters.sv`` alone
+(``eco/eco1_rtl.patch``). The cluster testbench has a patch of its own
+(``eco/eco1_tb.patch``), which turns the released test of refused counter
+writes into a check of the clear and adds the clear tests.
+``make eco1-sources`` applies both to copies under ``build/eco1/``, which
+``designs/hosur_ldpc_eco1.json`` reads, and ``make eco1-synth`` synthesizes
+the patched top as the 1.0 top is synthesized.
+
+``scripts/eco_cones.py`` (``make eco1-cones``) takes the fan-in cones of the
+changed registers and of the clock gate's enable in the patched netlist back
+to registers, ports and blocks. It maps each start to the register of the
+same name in the routed 1.0 netlist and finds the cells of the 1.0 cones
+that feed nothing else. From this count it writes the patch for the layout
+and the frozen items and goals of the ECO's sign-off configuration
+(``make eco1-config``), and the build fails when they differ from the count.
+
+``make eco1-route`` runs ``flow/hosur_ldpc/eco1.tcl`` on the routed 1.0 top
+database:
+
+1. Lock every start cell, take the fillers out, open an incremental global
+   route, copy the cones in and rewire the data pins of the changed
+   registers and the enable of the clock gate.
+2. Sweep the start cells that then drive nothing, and fail unless they are
+   exactly the counted ones. Set every remaining start cell and every
+   untouched net dont_touch.
+3. Place each new cell at the mean of the start pins that it reaches and
+   legalize it in the free sites of the east strip beside
+   ``engine_counters``.
+4. Open the wires of every touched net, close the incremental global route,
+   lay the fillers back and route in detail.
+5. Repair only the touched paths on extracted wires. Start cells and nets
+   stay dont_touch, so repair can only size new cells and add buffers.
+6. Mend the router's markers, give the start cells their placement status
+   back, and save the database, DEF, netlists and SPEF.
+
+``make eco1-gds`` merges the GDS with that of the 1.0 engine,
+``make eco1-views`` writes the LEF, a Liberty view per corner and the SDC,
+and ``make eco1-equiv`` compares the routed netlist with the patched RTL.
+
+Cells added and removed
+-----------------------
+
+The count of ``scripts/eco_cones.py`` gives the size of the ECO.
+
+==============================================================  =====
+Item                                                            Count
+==============================================================  =====
+Changed register bits (1,024 counter bits and ``reply_error``)  1,025
+Changed clock gate enables                                      1
+Cells of the patched cones, all added                           2,222
+Cells of the routed 1.0 cones                                   1,926
+Of these, cells that feed nothing else, removed                 1,781
+Cone start pins                                                 1,199
+Nets opened (1,336 start nets and 2,222 new nets)               3,558
+==============================================================  =====
+
+The cones of the synthesized 1.0 netlist hold 1,845 cells, of which 1,703
+feed nothing else. The 78 cells more that the routed netlist removes are
+repair buffers of the 1.0 layout (22 hold, 31 load_slew and 25 rebuffer).
+
+Frozen items and goals
+----------------------
+
+The ``[frozen]`` table of the ECO's sign-off configuration starts from the
+DEF of the routed 1.0 top and keeps its ports, pins, pin order, outline,
+clock tree and placement. The 1,781 removed start cells are listed by name
+as exceptions, with the reason that the ECO replaces their cones. The goals
+are set from the count before the first ECO sign-off run and are never
+loosened.
+
+=================  =====  ========================================================
+Figure             Max    Derivation
+=================  =====  ========================================================
+``cells_added``    2,445  2,222 and a tenth more for the buffers of repair
+``cells_removed``  1,781  The removed start cells of the count
+``cells_moved``    0      Every start cell is locked
+``cells_resized``  0      Every start cell is dont_touch
+``nets_rerouted``  7,116  Twice the 3,558 nets opened, since the router may move a
+                          neighbor's wire to make way for each
+=================  =====  ========================================================
+
+The configuration includes the locked limits of the top unchanged, as the
+1.0 configuration does, reads ``designs/hosur_ldpc_eco1.json`` and runs the
+patched cluster testbench.
+
+.. ECO bench runs: to be filled
+
+The project's own checks run on the ECO top as on the 1.0 top
+(``make eco1-check``): flat timing with the eight engines in both modes at SS
+and FF, scan shift through every chain, four-state reset on the RTL and the
+routed netlist, targets, memory vias and drop. ``make signoff`` builds and
+signs off the engine, the 1.0 top and the ECO top, and ``make handoff``
+writes the 1.1 views beside those of 1.0.
