@@ -4,6 +4,9 @@ PNR_TOOL ?= laypnr
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 export PNR_HOOKS
 
+# Hooks of the ECO layouts, which take the flow's and add their own
+ECO_HOOKS ?= tools/eco_hooks.tcl
+
 # Run one flow script: $(call run_pnr,script,log[,environment])
 define run_pnr
 	@mkdir -p $(dir $(2))
