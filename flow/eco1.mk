@@ -51,14 +51,14 @@ $(ECO1_PATCH): $(ECO1_NETLIST) $(ECO1_START).v $(TOP_NETLIST) $(ENGINE)/abstract
 
 # The ECO on the routed 1.0 top, in a build folder whose engine is the 1.0 engine
 $(ECO1_STAMPS)/route.sha256: $(ECO1_PATCH) $(ECO1_START).odb FORCE
-	$(call write_stamp,$(ECO1_PATCH) $(ECO1_START).odb flow/hosur_ldpc/eco1.tcl $(TOP_FLOW) $(TOP_VIEWS) \
+	$(call write_stamp,$(ECO1_PATCH) $(ECO1_START).odb flow/hosur_ldpc/eco1.tcl $(TOP_FLOW) $(ECO_HOOKS) $(TOP_VIEWS) \
 	  constraints/$(TOP_LEVEL).sdc,$(PNR_VERSION))
 
 $(ECO1_TOP)/route/$(TOP_LEVEL).odb: $(ECO1_STAMPS)/route.sha256
 	@mkdir -p $(ECO1)
 	ln -sfn ../$(ENGINE_LEVEL) $(ECO1)/$(ENGINE_LEVEL)
-	$(call run_pnr,flow/hosur_ldpc/eco1.tcl,$(ECO1_TOP)/route/route.log,BUILD_DIR=$(ECO1) ECO_START=$(ECO1_START).odb \
-	  ECO_PATCH=$(ECO1_PATCH))
+	$(call run_pnr,flow/hosur_ldpc/eco1.tcl,$(ECO1_TOP)/route/route.log,BUILD_DIR=$(ECO1) PNR_HOOKS=$(ECO_HOOKS) \
+	  ECO_START=$(ECO1_START).odb ECO_PATCH=$(ECO1_PATCH))
 
 $(ECO1_TOP)/route/$(TOP_LEVEL).def $(ECO1_TOP)/route/$(TOP_LEVEL).v $(ECO1_TOP)/route/$(TOP_LEVEL)_power.v \
 $(ECO1_TOP)/route/$(TOP_LEVEL).spef: $(ECO1_TOP)/route/$(TOP_LEVEL).odb
