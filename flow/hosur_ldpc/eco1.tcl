@@ -28,6 +28,10 @@ proc report_extracted {dir} {
     read_spef -corner $corner $dir/$::design.spef
   }
   report_stage_timing $dir
+  foreach corner [dict keys $::corners] {
+    puts [format "figure %s_setup_worst_slack_ps %.1f" $corner [worst_slack -max -corner $corner]]
+    puts [format "figure %s_hold_worst_slack_ps %.1f" $corner [worst_slack -min -corner $corner]]
+  }
 }
 puts "flow: timing of the start database"
 report_extracted $report_dir/start
