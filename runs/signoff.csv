@@ -17,6 +17,24 @@ hosur_ldpc,setup_slack_ns,0.023303
 hosur_ldpc,synth_cells,15563
 hosur_ldpc,timed_endpoints,25104
 hosur_ldpc,wire_length_um,1.07465e+06
+hosur_ldpc_eco1,bench_cycles_per_codeword,432
+hosur_ldpc_eco1,bench_mean_iterations,5.8
+hosur_ldpc_eco1,bench_peak_iterations,20
+hosur_ldpc_eco1,bench_steady_end_ns,12339.4
+hosur_ldpc_eco1,bench_steady_start_ns,2844.5
+hosur_ldpc_eco1,cell_area_um2,4856.38
+hosur_ldpc_eco1,core_area_um2,403897
+hosur_ldpc_eco1,die_area_um2,406720
+hosur_ldpc_eco1,excepted_endpoints,328
+hosur_ldpc_eco1,exceptions,10
+hosur_ldpc_eco1,hold_slack_ns,0.008742
+hosur_ldpc_eco1,max_delays_ns,15.709
+hosur_ldpc_eco1,period_ns,0.709
+hosur_ldpc_eco1,power_mw,656.551
+hosur_ldpc_eco1,setup_slack_ns,0.023354
+hosur_ldpc_eco1,synth_cells,15889
+hosur_ldpc_eco1,timed_endpoints,25104
+hosur_ldpc_eco1,wire_length_um,1.08918e+06
 ldpc_engine,cell_area_um2,9341.79
 ldpc_engine,core_area_um2,23992.8
 ldpc_engine,die_area_um2,43226.7
