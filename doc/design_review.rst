@@ -241,7 +241,7 @@ HOSUR-LDPC specification, section ECO 1: counter clear.
        priority over a write-back, so the event of C - 2 is lost. Only the
        counter registers, the clock gate's enable and the error bit change
        (HOSUR-LDPC specification, section ECO 1: counter clear).
-     - Run E1 (planned), with the changed registers and the setup of the
+     - Run E1, with the changed registers and the setup of the
        ECO top at SS before and after repair. Cluster bench of the ECO
        configuration, run ``test=counter_clear,seed=10``, with a clear in
        each core cycle from three before to three after a status event of
@@ -270,7 +270,7 @@ HOSUR-LDPC specification, section ECO 1: counter clear.
        (``scripts/eco_cones.py``), 2,222 cells added and 1,781 removed, and
        the frozen items and goals are written from that count (HOSUR-LDPC
        specification, section ECO 1: counter clear).
-     - Run E1 (planned) compares the count with ``cells_added`` and
+     - Run E1 compares the count with ``cells_added`` and
        ``cells_removed`` of the ECO sign-off. The layout script fails unless
        its sweep removes exactly the counted cells.
    * - R14
