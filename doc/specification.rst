@@ -1120,7 +1120,15 @@ The configuration includes the locked limits of the top unchanged, as the
 1.0 configuration does, reads ``designs/hosur_ldpc_eco1.json`` and runs the
 patched cluster testbench.
 
-.. ECO bench runs: to be filled
+The ECO configuration keeps all eleven runs of the 1.0 cluster testbench and
+adds ``test=counter_clear,seed=10``, twelve runs in all, which is the most
+that sign-off takes of a testbench. The twelve took 35.9 s together in the
+first whole sign-off of the ECO top (run E1), against the 40 s that
+sign-off allows, so no 1.0 run is left out. The counter_clear run clears
+every counter in traffic, places a clear in each core cycle from three
+before to three after a status event of the same engine and of another
+engine, clears in the first APB cycle after each reset, and cuts a clearing
+write with a core reset and with an APB reset at their minimum lengths.
 
 The project's own checks run on the ECO top as on the 1.0 top
 (``make eco1-check``): flat timing with the eight engines in both modes at SS
