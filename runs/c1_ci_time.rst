@@ -149,6 +149,21 @@ more cores beside it::
 The longest steps were mutants-top (724 s), check (668 s) and early-engine
 (256 s), and ``.ci/run`` ended with 21 passed and 0 failed.
 
+ECO 1
+-----
+
+Release 1.1 adds five steps for the ECO top: its bench with coverage, its
+cover count, its mutants, its layout through detailed routing and its
+equivalence. A clean clone of commit 40df30b, the first with the ECO's
+bench patch, ran ``.ci/run`` with an empty HOME while no other build ran::
+
+   ci: 0 of 24 steps failed, 1260 s wall time, 3507 s of steps
+
+``.ci/run`` ended with 26 passed and 0 failed after 21 min of wall time.
+The ECO's steps took 163 s (bench), 179 s (covers), 73 s (layout) and 9 s
+(equivalence), and its mutants (601 s) ran beside the top's. The longest steps were
+again mutants-top (658 s) and check (604 s).
+
 Not measured
 ------------
 
