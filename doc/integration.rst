@@ -13,9 +13,43 @@ HOSUR-LDPC specification.
 
 Figures in these notes come from release 1.0, run R10 on commit c9cc727,
 which rebuilt both levels from a clean checkout and ran their whole sign-off,
-unless another run is named. The block is not signed off. Run R10 ended
-SIGNOFF OPEN at the cluster with one check open, which is listed in
-`Open items`_, and SIGNOFF PASS at the engine.
+unless another run is named. Release 1.1 changes only the counter registers
+and is described in `Release 1.1`_, with its own figures from run E2 on
+commit d44f7c8. Everything else in these notes holds for both releases. The
+block is not signed off. Both releases end SIGNOFF OPEN at the cluster with
+one check open, which is listed in `Open items`_, and SIGNOFF PASS at the
+engine.
+
+Release 1.1
+===========
+
+Release 1.1 makes the 32 counter registers (0x100 to 0x17C) clearable. A
+write to a counter now completes with ``apb_pslverr`` low and clears that
+counter, where release 1.0 refused it. Its data is ignored. Reads, the
+configuration registers and every other register behave as in release 1.0,
+and the HOSUR-LDPC interface gives the rule for a status beat that meets a
+clearing write. Drivers that wrote to a counter and relied on the refusal
+must change.
+
+The change is ECO 1, laid onto the routed 1.0 cluster. Its sign-off keeps
+the ports, pin shapes, pin order, outline, clock tree and the place of every
+cell of release 1.0, so the outline and pins, clocks, port budgets, resets,
+scan chains, power and bump feeds in these notes hold unchanged. It adds
+2,345 cells in the east strip beside the counters and removes 1,781 (run E1).
+
+==================================  ==================  ==================
+Figure                              Release 1.0 (R10)   Release 1.1 (E2)
+==================================  ==================  ==================
+Setup slack, sign-off (SS)          +23.3 ps            +23.4 ps
+Hold slack, sign-off (FF)           +8.7 ps             +8.7 ps
+Flat timing, setup / hold           +13.9 / +7.6 ps     +13.9 / +7.6 ps
+Power at the workload               656.5 mW            656.6 mW
+Static drop, sign-off               1.280%              1.280%
+Placed cells                        26,730              27,294
+==================================  ==================  ==================
+
+Take the 1.1 views from ``build/handoff/hosur_ldpc_eco1/`` (see `Hand-off
+views`_). They hold the same engine views as release 1.0.
 
 Outline and pins
 ================
@@ -350,9 +384,13 @@ Hand-off views
 ==============
 
 ``make handoff`` gathers the views of each level under
-``build/handoff/LEVEL/``, where LEVEL is ``hosur_ldpc`` or ``ldpc_engine``. You
-need the ``hosur_ldpc`` set to integrate the block. The engine set serves flat
-timing.
+``build/handoff/LEVEL/``, where LEVEL is ``hosur_ldpc`` (release 1.0),
+``hosur_ldpc_eco1`` (release 1.1) or ``ldpc_engine`` (both). You need one of
+the two cluster sets to integrate the block. The files of the 1.1 set keep
+the names of the 1.0 set (``hosur_ldpc.gds`` and so on), and its top cell and
+module are ``hosur_ldpc`` too. The engine set serves flat timing. One
+manifest covers the three sets, and each release's manifest is kept in
+runs/.
 
 =====================  ==============================================  ==================================================
 View                   Content                                         How to read it
@@ -383,7 +421,8 @@ message fails it. Run R10 built both sets with their manifests. ``make
 check-views`` compares each Liberty view with the routed level's own timing
 at the same corner (run V1). Of 252 figures, 251 agree within 5 ps or 2%.
 The cluster's slow view asks 6.3 ps more setup at ``m_axis_tready`` than the
-layout needs, which errs on the safe side.
+layout needs, which errs on the safe side. The 1.1 views give 131 of 132,
+with the same miss (run E2).
 
 Open items
 ==========

@@ -29,6 +29,10 @@ R4    hosur_ldpc   a527b7b   route      +27.9     0         +9.5      5 edges   
 R5    hosur_ldpc   632622b   sign-off   +21.0     0         +9.6      5 edges      0      406,720      r5_
 R10   ldpc_engine  c9cc727   sign-off   +18.1     0         +4.7      n/a          0      43,227       r10_
 R10   hosur_ldpc   c9cc727   sign-off   +23.3     0         +8.7      n/a          0      406,720      r10_
+E1    hosur_ldpc   eb22027   ECO        +23.4     0         +8.7      n/a          0      406,720      e1_
+E2    ldpc_engine  d44f7c8   sign-off   +18.1     0         +4.7      n/a          0      43,227       e2_
+E2    hosur_ldpc   d44f7c8   sign-off   +23.3     0         +8.7      n/a          0      406,720      e2_
+E2    hosur_ldpc   d44f7c8   ECO        +23.4     0         +8.7      n/a          0      406,720      e2_
 ====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
@@ -43,6 +47,8 @@ R10   hosur_ldpc   c9cc727   sign-off   +23.3     0         +8.7      n/a       
 .. _r4: r4_top_route.rst
 .. _r5: r5_top_signoff.rst
 .. _r10: r10_release.rst
+.. _e1: e1_eco1.rst
+.. _e2: e2_release.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
@@ -51,7 +57,12 @@ The placement in CI on commit 43b0d56 gave the top -113.9 ps (TNS -768 ps),
 missing on the 32-bit counter adders of engine_counters; run P4 placed the
 top at +24.3 ps after the counter read select became one-hot.
 
-The release run R10 gives sign-off's figures at both levels on layouts that
+Run E1 lays ECO 1 onto the routed 1.0 top and gives sign-off's figures of
+the ECO top (level ``hosur_ldpc``, configuration ``hosur_ldpc_eco1``), and
+the release run E2 rebuilds and signs off the engine, the 1.0 top and the
+ECO top from a clean checkout of release 1.1. Each release's hand-off
+manifest stands in manifest_1.0.txt and manifest_1.1.txt. The
+release run R10 gives sign-off's figures at both levels on layouts that
 it rebuilt from a clean checkout. Its DRC column is the router's count, as
 for the other route runs, and the rule deck's markers of the open ``drc`` row
 are given in its record. These records decided questions on the layouts of the
