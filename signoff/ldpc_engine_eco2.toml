@@ -88,7 +88,7 @@ max = 0
 figure = "nets_rerouted"
 max = 1920
 
-# Release 1.1's figure as its record gives it; the RVT spares leak about 0.03 uW
+# Release 1.1's figure as its record gives it; the RVT spares leak about 0.05 uW
 [[goal]]
 figure = "power_mw"
 max = 78.69
