@@ -23,13 +23,18 @@ out=$(realpath "$out")
 
 # Slow-corner libraries, as synthesis reads them
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
+flavors=${EQUIV_FLAVORS:-LVT SLVT}
 libraries=("$nldm/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")
-for vt in LVT SLVT; do
+for vt in $flavors; do
     libraries+=("$nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
                 "$nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
                 "$nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
                 "$nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
 done
+# Release 1.2's spare cells, flops among them, are RVT
+if [[ " $flavors " == *" RVT "* ]]; then
+    libraries+=("$nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
+fi
 libraries+=("$nldm/fakeram7_256x256.lib")
 library_words=()
 for library in "${libraries[@]}"; do
