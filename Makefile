@@ -11,11 +11,13 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/sim_checks.mk
 include flow/signoff.mk
+include flow/eco2.mk
 include flow/handoff.mk
 include flow/formal.mk
 include flow/eco1.mk
 include flow/eco1_checks.mk
 include flow/eco1_bench.mk
+include flow/eco2_engine.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
