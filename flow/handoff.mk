@@ -1,4 +1,4 @@
-# Hand-off views of the engine and both tops
+# Hand-off views of the engine and the tops of each release
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
@@ -6,7 +6,7 @@ HANDOFF_LEVELS := $(ENGINE_LEVEL) $(TOP_LEVEL)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-selftest check-views check-views-selftest
+.PHONY: handoff handoff-selftest check-views check-views-selftest check-manifests
 
 # Deliverables of one level, as names under its folder
 handoff_names = $(1).gds $(1).v $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -17,7 +17,7 @@ HANDOFF_MACROS_$(ENGINE_LEVEL) :=
 HANDOFF_MACROS_$(TOP_LEVEL) := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(ENGINE_LEVEL)/abstract/$(ENGINE_LEVEL)_$(corner).lib)
 
 # Rules of one level's folder, on its routed database and views, so that stale ones are
-# made again: $(call handoff_level,folder,level,build folder[,environment])
+# made again: $(call handoff_level,folder,level,build folder[,environment[,engine views]])
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(2).gds: $(3)/$(2)/route/$(2).gds
 	@mkdir -p $$(@D)
@@ -35,19 +35,23 @@ $(HANDOFF_DIR)/$(1)/$(2)_%.lib: $(3)/$(2)/abstract/$(2)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# Extract each corner in a session of its own
-$(HANDOFF_DIR)/$(1)/$(2)_%.spef: $(3)/$(2)/route/$(2).odb scripts/handoff_spef.tcl
-	$$(call run_pnr,scripts/handoff_spef.tcl,$(HANDOFF_WORK)/$(1)/spef_$$*.log,$(strip $(4) HANDOFF_LEVEL=$(2) CORNER=$$* HANDOFF_SPEF=$$@))
-
 # Write each mode's constraints from the routed timing, then hold them to standing alone
 $(HANDOFF_DIR)/$(1)/$(2)_%.sdc: $(3)/$(2)/route/$(2).odb $(3)/$(2)/route/$(2).spef \
-                                $(3)/$(2)/route/$(2).v constraints/$(2).sdc $(HANDOFF_MACROS_$(2)) \
+                                $(3)/$(2)/route/$(2).v constraints/$(2).sdc $(or $(5),$(HANDOFF_MACROS_$(2))) \
                                 scripts/handoff_sdc.tcl scripts/handoff_check_sdc.py scripts/handoff_read_sdc.tcl
 	$$(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$$*.log,$(strip $(4) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$* HANDOFF_SDC=$$@))
 	python3 scripts/handoff_check_sdc.py --build $(3) --work $(HANDOFF_WORK)/$(1) $(2) $$@
 endef
 
+# Extract each corner in a session of its own, with the router's rules:
+# $(call handoff_extract,folder,level,build folder[,environment])
+define handoff_extract
+$(HANDOFF_DIR)/$(1)/$(2)_%.spef: $(3)/$(2)/route/$(2).odb scripts/handoff_spef.tcl
+	$$(call run_pnr,scripts/handoff_spef.tcl,$(HANDOFF_WORK)/$(1)/spef_$$*.log,$(strip $(4) HANDOFF_LEVEL=$(2) CORNER=$$* HANDOFF_SPEF=$$@))
+endef
+
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(level),$(BUILD_DIR))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_extract,$(level),$(level),$(BUILD_DIR))))
 
 HANDOFF_NAMES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_names,$(level))))
 
@@ -57,8 +61,33 @@ HANDOFF_ECO1 := hosur_ldpc_eco1
 HANDOFF_ECO1_BUILD := $(BUILD_DIR)/eco1
 
 $(eval $(call handoff_level,$(HANDOFF_ECO1),$(TOP_LEVEL),$(HANDOFF_ECO1_BUILD),BUILD_DIR=$(HANDOFF_ECO1_BUILD)))
+$(eval $(call handoff_extract,$(HANDOFF_ECO1),$(TOP_LEVEL),$(HANDOFF_ECO1_BUILD),BUILD_DIR=$(HANDOFF_ECO1_BUILD)))
 
 HANDOFF_NAMES += $(addprefix $(HANDOFF_ECO1)/,$(call handoff_names,$(TOP_LEVEL)))
+
+# Everything that releases 1.0 and 1.1 handed off
+HANDOFF_RELEASED_NAMES := $(HANDOFF_NAMES)
+
+# Release 1.2, laid out by ECO 2 in a build folder of its own with both levels, the top
+# timed on the 1.2 engine's views. The route stages' SPEF comes from the extraction with
+# via resistance, which the router's own leaves out, and is handed off for every corner
+# since ASAP7's rules hold one model.
+HANDOFF_ECO2_BUILD := $(BUILD_DIR)/eco2
+HANDOFF_ECO2_MACROS_$(ENGINE_LEVEL) :=
+HANDOFF_ECO2_MACROS_$(TOP_LEVEL) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO2_BUILD)/$(ENGINE_LEVEL)/abstract/$(ENGINE_LEVEL)_$(corner).lib)
+
+# Hand off the route stage's SPEF at every corner
+define handoff_copy_spef
+$(HANDOFF_DIR)/$(1)/$(2)_%.spef: $(3)/$(2)/route/$(2).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level)_eco2,$(level),$(HANDOFF_ECO2_BUILD), \
+  $(ECO2_ENV) BUILD_DIR=$(HANDOFF_ECO2_BUILD),$(HANDOFF_ECO2_MACROS_$(level)))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy_spef,$(level)_eco2,$(level),$(HANDOFF_ECO2_BUILD))))
+
+HANDOFF_NAMES += $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)_eco2/,$(call handoff_names,$(level))))
 
 # Every deliverable and the manifest, which is written afresh each time for the commit at hand
 handoff: handoff-selftest $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
@@ -68,15 +97,26 @@ handoff: handoff-selftest $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
 handoff-selftest: $(BUILD_DIR)/$(ENGINE_LEVEL)/route/$(ENGINE_LEVEL).v scripts/handoff_check_sdc.py
 	python3 scripts/handoff_check_sdc.py --selftest --build $(BUILD_DIR) --work $(HANDOFF_WORK)/selftest
 
-# Timing views against each level's routed timing, one corner a session. The release's
-# levels and the 1.1 top are checked apart, so that make -k shows both when one fails.
+# Make the released hand-off files again and hold each to the manifest of its release,
+# after checking that a manifest with a changed digest or a missing file fails. With
+# HANDOFF_DIR and HANDOFF_WORK in an empty folder, every file is made anew.
+RELEASE_MANIFESTS := runs/manifest_1.0.txt runs/manifest_1.1.txt
+
+check-manifests: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_RELEASED_NAMES)) scripts/check_manifest.py $(RELEASE_MANIFESTS)
+	python3 scripts/check_manifest.py --selftest $(HANDOFF_DIR) $(RELEASE_MANIFESTS)
+	python3 scripts/check_manifest.py $(HANDOFF_DIR) $(RELEASE_MANIFESTS)
+
+# Timing views against each level's routed timing, one corner a session. The 1.0 levels,
+# the 1.1 top and the 1.2 levels are checked apart, so that make -k shows each when one fails.
 VIEW_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD_DIR)/$(level)/route/$(level).v $(BUILD_DIR)/$(level)/route/$(level).spef \
                  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/$(level)/abstract/$(level)_$(corner).lib))
 ECO1_VIEW_INPUTS := $(addprefix $(HANDOFF_ECO1_BUILD)/$(TOP_LEVEL)/,route/$(TOP_LEVEL).v route/$(TOP_LEVEL).spef \
                       $(foreach corner,$(HANDOFF_CORNERS),abstract/$(TOP_LEVEL)_$(corner).lib))
+ECO2_VIEW_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_ECO2_BUILD)/$(level)/,route/$(level).v \
+                      route/$(level).spef $(foreach corner,$(HANDOFF_CORNERS),abstract/$(level)_$(corner).lib)))
 
-.PHONY: check-views-release check-views-eco1
-check-views: check-views-release check-views-eco1
+.PHONY: check-views-release check-views-eco1 check-views-eco2
+check-views: check-views-release check-views-eco1 check-views-eco2
 
 check-views-release: $(wildcard $(VIEW_INPUTS))
 	@$(call require_files,$(VIEW_INPUTS))
@@ -87,6 +127,12 @@ check-views-eco1: $(wildcard $(ECO1_VIEW_INPUTS))
 	@$(call require_files,$(ECO1_VIEW_INPUTS))
 	python3 scripts/check_views.py --build $(HANDOFF_ECO1_BUILD) --levels $(TOP_LEVEL) --threads $(THREADS) \
 	  --work $(HANDOFF_ECO1_BUILD)/$(TOP_LEVEL)/check_views --figures $(HANDOFF_ECO1_BUILD)/$(TOP_LEVEL)/check_views/figures.json
+
+check-views-eco2: $(wildcard $(ECO2_VIEW_INPUTS))
+	@$(call require_files,$(ECO2_VIEW_INPUTS))
+	$(ECO2_ENV) python3 scripts/check_views.py --selftest --build $(HANDOFF_ECO2_BUILD) --threads $(THREADS)
+	$(ECO2_ENV) python3 scripts/check_views.py --build $(HANDOFF_ECO2_BUILD) --threads $(THREADS) \
+	  --figures $(HANDOFF_ECO2_BUILD)/check_views/figures.json
 
 # Check that a fast view against slow timing, and a view short of one port's arcs, fail
 check-views-selftest: $(wildcard $(VIEW_INPUTS))
