@@ -188,7 +188,7 @@ mutants-top:
 # mutants step that ends open on a listed pending row passes.
 CI_STEPS ?= model bench-engine bench-top covers mutants-engine mutants-top synth place-engine engine-route \
             engine-gds engine-views place-top top-route top-gds top-views early-engine early-top check equiv \
-            eco1-bench eco1-covers eco1-mutants eco1-route eco1-equiv
+            eco1-bench eco1-covers eco1-mutants eco1-route eco1-equiv eco2-engine eco2-top eco2-equiv
 CI_DIR := $(BUILD_DIR)/ci
 CI_TARGETS := $(addprefix ci-,$(CI_STEPS))
 
@@ -239,6 +239,16 @@ ci-eco1-route: $(call ci_steps,top-route top-gds top-views engine-views eco1-ben
 ci-eco1-equiv: $(call ci_steps,eco1-route)
 ci-eco1-covers: $(call ci_steps,eco1-equiv covers eco1-bench)
 
+# Release 1.2 builds on the routed 1.0 engine and the routed 1.1 top, through detailed
+# routing, and its top first holds the configuration's list to the timing-only pass
+ci-eco2-engine: $(call ci_steps,engine-route engine-views)
+ci-eco2-top: $(call ci_steps,eco1-route eco2-engine)
+ci-eco2-equiv: $(call ci_steps,eco2-top)
+CI_GOALS_eco2-engine := eco2-engine-route eco2-engine-spef eco2-engine-views
+CI_GOALS_eco2-top := eco2-config-check eco2-top-route
+CI_GOALS_eco2-equiv := eco2-engine-equiv eco2-top-equiv
+CI_THREADS_eco2-equiv := 2
+
 # Threads and make jobs of each step, about 15 threads in all. The layout stages keep the
 # default THREADS of 4, so that they repeat the layouts of a serial run.
 CI_THREADS_model := 1
@@ -275,6 +285,9 @@ CI_OWNS_top-gds := $(TOP_STAGE_STAMPS)/gds.sha256
 CI_OWNS_top-views := $(TOP_STAGE_STAMPS)/views.sha256
 CI_STAMPS += $(ECO1_STAMPS)/synth.sha256 $(ECO1_STAMPS)/route.sha256
 CI_OWNS_eco1-route := $(ECO1_STAMPS)/synth.sha256 $(ECO1_STAMPS)/route.sha256
+CI_OWNS_eco2-engine := $(foreach stage,route spef views,$(ECO2_ENGINE_STAMPS)/$(stage).sha256)
+CI_OWNS_eco2-top := $(foreach stage,start_spef trim route,$(ECO2_TOP_STAMPS)/$(stage).sha256)
+CI_STAMPS += $(CI_OWNS_eco2-engine) $(CI_OWNS_eco2-top)
 
 # Run one step in a make of its own. It reads the makefiles when the step starts, so the
 # top's synthesis finds the engine's view once that exists. The parent's job slots are

@@ -1,4 +1,4 @@
-# Whole sign-off of the engine, the 1.0 top and the 1.1 top
+# Whole sign-off of the newest release, 1.2, and the builds of every release
 
 SIGNOFF ?= signoff
 SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff
@@ -8,7 +8,13 @@ SIGNOFF_TOP_BUILD ?= top-route top-gds top-views
 # The ECO's sign-off also reads the patched bench, which no layout stage writes
 SIGNOFF_ECO1_BUILD ?= eco1-sources eco1-route eco1-gds eco1-views
 SIGNOFF_ECO1 := hosur_ldpc_eco1
-SIGNOFF_CHECKS ?= check eco1-check
+# Release 1.2 starts from the routed 1.0 engine and the routed 1.1 top
+SIGNOFF_ECO2_BUILD ?= eco2-engine-route eco2-engine-spef eco2-engine-gds eco2-engine-views eco2-config-check \
+                      eco2-top-route eco2-top-spef eco2-top-gds eco2-top-views
+SIGNOFF_ECO2_ENGINE := $(ENGINE_LEVEL)_eco2
+SIGNOFF_ECO2_TOP := $(TOP_LEVEL)_eco2
+SIGNOFF_LEVELS ?= $(SIGNOFF_ECO2_ENGINE) $(SIGNOFF_ECO2_TOP)
+SIGNOFF_CHECKS ?= eco2-check
 
 .PHONY: signoff signoff-layouts signoff-engine signoff-top signoff-eco1
 
@@ -38,26 +44,31 @@ signoff-top:
 signoff-eco1:
 	$(call run_signoff,$(SIGNOFF_ECO1))
 
-# Build the engine, the top and the ECO on the routed top in make calls of their own, since
-# a top's synthesis stamp takes the engine's view into account only when make starts with
-# that view present
+# One level by its configuration's name: make signoff-level SIGNOFF_LEVEL=ldpc_engine_eco2
+.PHONY: signoff-level
+signoff-level:
+	$(call run_signoff,$(SIGNOFF_LEVEL))
+
+# Build the engine, the top and both ECOs in make calls of their own, since a top's synthesis
+# stamp takes the engine's view into account only when make starts with that view present
 signoff-layouts:
 	$(MAKE) --no-print-directory $(SIGNOFF_ENGINE_BUILD)
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_BUILD)
 	$(MAKE) --no-print-directory $(SIGNOFF_ECO1_BUILD)
+	$(MAKE) --no-print-directory $(SIGNOFF_ECO2_BUILD)
 
-# Layouts, then one whole sign-off at a time and the own checks of each top in a make of
-# its own. A failed build stops the target, since nothing after it would judge the current
-# layouts. The sign-off runs and the checks all run, and the target fails if any of them
-# failed.
+# Layouts of every release, then one whole sign-off at a time of the newest release's levels
+# (the engine first, whose report the top's levels check reads) and their own checks. A
+# failed build stops the target, since nothing after it would judge the current layouts.
+# The sign-off runs and the checks all run, and the target fails if any of them failed.
 signoff:
 	@echo "signoff: building the layouts, log in $(SIGNOFF_LOGS)/layouts.log"
 	@mkdir -p $(SIGNOFF_LOGS); { $(MAKE) --no-print-directory signoff-layouts; echo $$? > $(SIGNOFF_LOGS)/layouts.status; } 2>&1 \
 	  | tee $(SIGNOFF_LOGS)/layouts.log
 	@test "$$(cat $(SIGNOFF_LOGS)/layouts.status)" = 0 || { echo "signoff: FAIL, the layouts were not built"; exit 1; }
 	@failed=""; \
-	  for step in signoff-engine signoff-top signoff-eco1; do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level || failed="$$failed $$level"; \
 	  done; \
 	  for checks in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: own checks ($$checks), log in $(SIGNOFF_LOGS)/$$checks.log"; \
@@ -65,10 +76,10 @@ signoff:
 	      | tee $(SIGNOFF_LOGS)/$$checks.log; \
 	    test "$$(cat $(SIGNOFF_LOGS)/$$checks.status)" = 0 || failed="$$failed $$checks"; \
 	  done; \
-	  for level in $(ENGINE_LEVEL) $(TOP_LEVEL) $(SIGNOFF_ECO1); do \
+	  for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(grep -a "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log 2>/dev/null | tail -n 1); \
 	    echo "signoff: $$level: $${verdict:-no verdict}"; \
 	    test -n "$$verdict" || failed="$$failed $$level"; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	  echo "signoff: PASS, the engine and both tops PASS or OPEN on pending rows, own checks pass"
+	  echo "signoff: PASS, $(SIGNOFF_LEVELS) PASS or OPEN on pending rows, own checks pass"

@@ -268,6 +268,10 @@ def estimate(args, plan, hold_chains, setup_chains, worst):
     return lines, {"removed": sorted(removed), "spares": spares, "rerouted": rerouted}
 
 
+# The spare flops by name, which only they carry
+SPARE_FLOPS = "spare_*_flop*"
+
+
 def frozen_block(start_def, figures, power_mw):
     names = figures["removed"]
     lines = [FROZEN_BEGIN, "# Written by scripts/eco2_config.py from the stream-input timing of the start layout",
@@ -277,9 +281,12 @@ def frozen_block(start_def, figures, power_mw):
              "except = ["]
     for first in range(0, len(names), 8):
         lines.append("  " + ", ".join(f'"{name}"' for name in names[first:first + 8]) + ",")
-    lines += ["]",
+    lines += [f'  "{SPARE_FLOPS}",',
+              "]",
               'reason = "the hold buffers that ECO 2 takes off the stream inputs, chosen on the start layout at FF '
-              'in both modes so that each input keeps at least 5 ps of hold (3 ps and 2 ps for its rerouted wire)"',
+              'in both modes so that each input keeps at least 5 ps of hold (3 ps and 2 ps for its rerouted wire); '
+              'and the spare flops, which the clock tree item counts as added sinks although their clock pins are '
+              'tied low"',
               ""]
     goals = [
         ("cells_removed", {"min": len(names), "max": len(names)}, "exactly the buffers of the list"),

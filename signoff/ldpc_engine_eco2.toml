@@ -64,6 +64,8 @@ min = 0.003
 [frozen]
 start = "build/ldpc_engine/route/ldpc_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["spare_*_flop*"]
+reason = "the spare flops, which the clock tree item counts as added sinks although their clock pins are tied low"
 
 # 30 groups of 15 cells, and a tenth more
 [[goal]]

@@ -27,8 +27,8 @@ while {[gets $list line] >= 0} {
 close $list
 puts "flow: [dict size $removals] buffers listed in $removals_file"
 
-# The configuration's except list must name exactly the same cells, since sign-off
-# judges the frozen placement by it
+# The configuration's except list must name exactly the same cells, beside the spare
+# flops' pattern, since sign-off judges the frozen placement by it
 if {$config_file ne ""} {
   set config [open $config_file]
   set text [read $config]
@@ -37,7 +37,7 @@ if {$config_file ne ""} {
       ![regexp {\nexcept = \[(.*?)\n\]} $block -> names]} {
     error "flow: $config_file has no except list in its frozen items"
   }
-  set excepted [lsort [regexp -all -inline {[^\s\",]+} $names]]
+  set excepted [lsort [lsearch -all -inline -not -glob [regexp -all -inline {[^\s\",]+} $names] spare_*]]
   if {$excepted ne [lsort [dict keys $removals]]} {
     error "flow: the except list of $config_file differs from $removals_file"
   }
