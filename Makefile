@@ -19,6 +19,7 @@ include flow/eco1_checks.mk
 include flow/eco1_bench.mk
 include flow/eco2_engine.mk
 include flow/eco2_top.mk
+include flow/eco2_checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \

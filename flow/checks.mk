@@ -20,17 +20,19 @@ require_files = for file in $(1); do test -f $$file || { echo "error: $$file is 
 # Flat timing of the top with every engine copy, one corner and mode a session
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).txt)
 
-# Rules for one routed top: $(call flat_timing_rules,report folder,routed top)
+# Rules for one routed top, with the build's routed engine unless another is named, and
+# settings of the check in the environment:
+# $(call flat_timing_rules,report folder,routed top[,routed engine[,environment]])
 define flat_timing_rules
 $(1)/timing_%.txt: scripts/flat_timing.tcl constraints/hosur_ldpc.sdc constraints/ldpc_engine.sdc \
-                   $(wildcard $(2).v $(2).spef $(ROUTED_ENGINE).v $(ROUTED_ENGINE).spef)
-	@$$(call require_files,$(2).v $(2).spef $(ROUTED_ENGINE).v $(ROUTED_ENGINE).spef)
+                   $(wildcard $(2).v $(2).spef $(or $(3),$(ROUTED_ENGINE)).v $(or $(3),$(ROUTED_ENGINE)).spef)
+	@$$(call require_files,$(2).v $(2).spef $(or $(3),$(ROUTED_ENGINE)).v $(or $(3),$(ROUTED_ENGINE)).spef)
 	@mkdir -p $$(@D)
 	@echo "flat-timing: $$* on $(2) with its eight engines"
 	@start=$$$$(date +%s); \
 	  FLAT_CORNER=$$(word 1,$$(subst _, ,$$*)) FLAT_MODE=$$(word 2,$$(subst _, ,$$*)) FLAT_REPORT_DIR=$(1)/$$* \
 	  FLAT_TOP_NETLIST=$(2).v FLAT_TOP_SPEF=$(2).spef \
-	  FLAT_ENGINE_NETLIST=$(ROUTED_ENGINE).v FLAT_ENGINE_SPEF=$(ROUTED_ENGINE).spef \
+	  FLAT_ENGINE_NETLIST=$(or $(3),$(ROUTED_ENGINE)).v FLAT_ENGINE_SPEF=$(or $(3),$(ROUTED_ENGINE)).spef$(if $(4), $(4)) \
 	  timeout $$(CHECK_TIMEOUT) $$(PNR_RUN) -no_splash -threads $$(THREADS) scripts/flat_timing.tcl > $$@.log 2>&1; \
 	  status=$$$$?; \
 	  grep "^figure\|^flat_timing" $$@.log > $$@; \

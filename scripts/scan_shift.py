@@ -310,7 +310,7 @@ def scan_flops(module):
     return {name for name, instance in module.instances.items() if SCAN_FLOP.match(instance.master)}
 
 
-def trace_level(design, level, chains):
+def trace_level(design, level, chains, spares=None):
     """Trace every chain of a level; return (length, inverted) per chain."""
     module = design.modules[level]
     limit = 4 * sum(len(m.instances) for m in design.modules.values()) + 16
@@ -341,10 +341,49 @@ def trace_level(design, level, chains):
     for instance in module.instances.values():
         if instance.master in design.modules:
             expected.update(f"{instance.name}/{name}" for name in scan_flops(design.modules[instance.master]))
+    if spares is not None:
+        expected = skip_spares(design, level, expected, seen, spares)
     missing = sorted(expected - set(seen))
     if missing:
         raise NetlistError(f"{len(missing)} scan flops are on no chain, the first {missing[0]}")
     return table
+
+
+def skip_spares(design, level, expected, seen, spares):
+    """Take the listed spare flops out of the flops expected on a chain."""
+    module = design.modules[level]
+    names = set(spares.get(level, []))
+    for instance in module.instances.values():
+        if instance.master in design.modules:
+            names.update(f"{instance.name}/{name}" for name in spares.get(instance.master, []))
+    stale = []
+    for name in sorted(names):
+        owner, _, leaf = name.rpartition("/")
+        child = design.modules[module.instances[owner].master] if owner else module
+        if leaf not in child.instances:
+            stale.append(name)
+    if stale:
+        raise NetlistError(f"{len(stale)} listed spare cells are not in the netlist, the first {stale[0]}")
+    chained = sorted(name for name in names if name in seen)
+    if chained:
+        raise NetlistError(f"{len(chained)} listed spare flops are on a chain, the first {chained[0]} "
+                           f"on chain {seen[chained[0]]}")
+    skipped = expected & names
+    print(f"scan_shift: {len(skipped)} spare flops of the lists skipped, {len(expected) - len(skipped)} "
+          f"scan flops expected on the chains", flush=True)
+    return expected - names
+
+
+def read_spares(path):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            name = line.strip()
+            if name and not name.startswith("#"):
+                names.append(name)
+    if not names:
+        raise NetlistError(f"{path} lists no spare cell")
+    return names
 
 
 def read_design(netlists, kit_outputs):
@@ -422,7 +461,7 @@ def run_simulation(args, level, table, netlists, work):
     return faults
 
 
-def check_level(args, level, netlists, work):
+def check_level(args, level, netlists, work, spares=None):
     os.makedirs(work, exist_ok=True)
     kit_cells = os.path.join(work, "cells.v")
     if cell_models.write(kit_cells) != 0:
@@ -431,7 +470,7 @@ def check_level(args, level, netlists, work):
         design = read_design(netlists, cell_outputs(kit_cells))
         if level not in design.modules:
             raise NetlistError(f"no module {level} in {' '.join(netlists)}")
-        table = trace_level(design, level, TOP_CHAINS if level == TOP else ENGINE_CHAINS)
+        table = trace_level(design, level, TOP_CHAINS if level == TOP else ENGINE_CHAINS, spares)
     except (NetlistError, OSError) as error:
         return [f"trace: {error}"]
     return run_simulation(args, level, table, netlists, work)
@@ -470,16 +509,43 @@ def mutate_invert(text):
     return text[:match.start()] + replaced + text[match.end():], f"buffer {match.group(3)} made an inverter"
 
 
+# A flop named as a spare but missing from the list, which must still count as off its chain
+SPARE_LIKE = "spare_check9_flop0"
+
+
+def mutate_spare(text):
+    """Add a tied scan flop outside every chain, named like a spare."""
+    tie = "spare_check9_tie1"
+    cells = (f" wire {tie};\n TIELOx1_ASAP7_75t_L {tie} (.L({tie}));\n"
+             f" SDFHx1_ASAP7_75t_L {SPARE_LIKE} (.CLK({tie}),\n    .D({tie}),\n    .SE({tie}),\n    .SI({tie}));\n")
+    end = text.rindex("endmodule")
+    return text[:end] + cells + text[end:], f"flop {SPARE_LIKE} off every chain and not in the spare list"
+
+
 SELFTESTS = [
     ("swap", mutate_swap, False),
     ("enable", mutate_enable, False),
     ("invert", mutate_invert, True),
 ]
 
+# Run only with a spare list, so that the selftest of a level without spares stays as it was
+SPARE_SELFTESTS = [
+    ("spare", mutate_spare, False),
+]
+
 
 def selftest(args):
     failures = 0
-    for name, mutate, should_pass in SELFTESTS:
+    spares = None
+    tests = SELFTESTS
+    if args.spares:
+        try:
+            spares = {ENGINE: read_spares(args.spares)}
+        except (NetlistError, OSError) as error:
+            print(f"scan_shift: selftest FAIL: {error}")
+            return 1
+        tests = SELFTESTS + SPARE_SELFTESTS
+    for name, mutate, should_pass in tests:
         work = os.path.join(args.work, f"selftest_{name}")
         os.makedirs(work, exist_ok=True)
         try:
@@ -494,9 +560,12 @@ def selftest(args):
             out.write(text)
         print(f"scan_shift: selftest {name}: {description}, expected to {'pass' if should_pass else 'fail'}",
               flush=True)
-        faults = check_level(args, ENGINE, [netlist], work)
+        faults = check_level(args, ENGINE, [netlist], work, spares)
         report(f"{ENGINE} ({name})", faults)
-        if (not faults) == should_pass:
+        if name == "spare" and faults and not any(SPARE_LIKE in fault for fault in faults):
+            print(f"scan_shift: selftest {name} failed without naming {SPARE_LIKE}", flush=True)
+            failures += 1
+        elif (not faults) == should_pass:
             print(f"scan_shift: selftest {name} as expected", flush=True)
         else:
             print(f"scan_shift: selftest {name} NOT as expected", flush=True)
@@ -515,6 +584,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     parser.add_argument("--selftest", action="store_true", help="check that mutants of the engine fail")
+    parser.add_argument("--spares", help="spare cells of the level, whose flops need not be on a chain")
+    parser.add_argument("--engine-spares", help="spare cells of the engine, for the top")
     args = parser.parse_args()
 
     if args.selftest:
@@ -527,8 +598,17 @@ def main():
         if not args.engine:
             parser.error("the top needs --engine")
         netlists.append(args.engine)
+    if args.engine_spares and args.level != TOP:
+        parser.error("--engine-spares is for the top")
+    spares = None
+    if args.spares or args.engine_spares:
+        try:
+            spares = {level: read_spares(path) for level, path in
+                      ((args.level, args.spares), (ENGINE, args.engine_spares)) if path}
+        except (NetlistError, OSError) as error:
+            return report(args.level, [f"spares: {error}"])
     start = time.time()
-    faults = check_level(args, args.level, netlists, args.work)
+    faults = check_level(args, args.level, netlists, args.work, spares)
     print(f"scan_shift: {args.level} took {time.time() - start:.0f} s")
     return report(args.level, faults)
 
