@@ -76,6 +76,45 @@ if {$level eq $engine} {
 }
 puts "flat_timing: parasitics read in [expr {[clock seconds] - $start}] s"
 
+# Count the port budgets from the registers that the top's own timing takes as its mean
+# clock arrival, with the engines as macros (FLAT_PORT_REFERENCE, a file of clock and pin
+# lines). Over every register of the flat netlist, the engines' among them, the constraints'
+# helper would choose another register and move every port budget by about a picosecond.
+set reference_file [env_or FLAT_PORT_REFERENCE ""]
+if {$level ne $engine && $reference_file ne ""} {
+  set references {}
+  set file [open $reference_file]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 2} {
+      dict set references {*}$line
+    } elseif {[string trim $line] ne ""} {
+      puts "flat_timing: FAIL, unreadable line in $reference_file: $line"
+      exit 1
+    }
+  }
+  close $file
+  set file [open [dict get $inputs top_sdc]]
+  set text [read $file]
+  close $file
+  if {[dict size $references] == 0 || ![regexp -line -indices {^source .*/sdc\.tcl\s*$} $text where]} {
+    puts "flat_timing: FAIL, no reference register in $reference_file or no clock arrival helper in the constraints"
+    exit 1
+  }
+  set copy $report_dir/[file tail [dict get $inputs top_sdc]]
+  set file [open $copy w]
+  puts $file [string range $text 0 [lindex $where 1]]
+  puts $file "proc at_mean_arrival {clock} {"
+  puts $file "  set references [list $references]"
+  puts $file "  return \[list -clock \$clock -reference_pin \[get_pins \[dict get \$references \$clock\]\]\]"
+  puts $file "}"
+  puts -nonewline $file [string range $text [expr {[lindex $where 1] + 1}] end]
+  close $file
+  dict set inputs top_sdc $copy
+  dict for {clock pin} $references {
+    puts "flat_timing: port budgets of $clock count from $pin"
+  }
+}
+
 # Time the built tree, with the port budgets from its mean arrival
 set ::clock_tree_built 1
 set start [clock seconds]
@@ -94,9 +133,10 @@ if {$level ne $engine} {
   close $file
 }
 
-# Count drivers that the parasitics leave out. An unannotated driver of a net without a
-# load (the memories' unused record bits) or of a net held constant (the scan enable tree
-# under case analysis) is only counted apart, since no timed path passes it.
+# Count drivers that the parasitics leave out. An unannotated driver without a net or of a
+# net without a load (the memories' unused record bits, the spare flops' open outputs) or
+# of a net held constant (the scan enable tree under case analysis) is only counted apart,
+# since no timed path passes it.
 report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
 set file [open $report_dir/annotation.rpt]
 set text [read $file]
@@ -124,7 +164,7 @@ foreach line [split $text "\n"] {
     set pin [sta::get_port_pin [get_ports $name]]
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$pin ne "" && $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+  if {$pin ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
     incr dangling
   } elseif {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
     incr constant
@@ -255,9 +295,13 @@ if {$unconstrained > 0} {
 if {$loaded + $partly > $unannotated_limit} {
   lappend failures "[expr {$loaded + $partly}] drivers without full parasitics, over $unannotated_limit"
 }
-foreach name {setup_worst_slack_ps hold_worst_slack_ps} {
-  if {[dict get $figures $name] < 0} {
-    lappend failures "$name [dict get $figures $name]"
+set limits [dict create setup_worst_slack_ps [env_or FLAT_SETUP_LIMIT_PS 0] hold_worst_slack_ps [env_or FLAT_HOLD_LIMIT_PS 0]]
+if {[env_or FLAT_SETUP_LIMIT_PS ""] ne "" || [env_or FLAT_HOLD_LIMIT_PS ""] ne ""} {
+  puts "flat_timing: worst slack limits [dict get $limits setup_worst_slack_ps] ps setup, [dict get $limits hold_worst_slack_ps] ps hold"
+}
+dict for {name limit} $limits {
+  if {[dict get $figures $name] < $limit} {
+    lappend failures "$name [dict get $figures $name], below $limit"
   }
 }
 if {[llength $failures] > 0} {

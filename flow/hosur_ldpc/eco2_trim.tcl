@@ -22,6 +22,21 @@ set_propagated_clock [all_clocks]
 set side [expr {$corner eq "fast" ? "min" : "max"}]
 puts "trim: $mode mode, $corner corner, $side paths"
 
+# Keep the registers that the port budgets count from, for flat timing
+file mkdir $table_dir
+set reference [open $table_dir/reference_${corner}_$mode.txt w]
+foreach clock {core_clk apb_clk} {
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "trim: the port budgets of $clock have no reference register"
+  }
+  set pin [get_full_name [lindex $words [expr {$at + 1}]]]
+  puts $reference "$clock $pin"
+  puts "trim: port budgets of $clock count from $pin"
+}
+close $reference
+
 proc is_buffer {master} {
   if {![dict exists $::buffer_masters $master]} {
     set cell [lindex [get_lib_cells -quiet */$master] 0]
