@@ -1,7 +1,7 @@
 # Picture of the top's strips after ECO 2
 #
 # klayout -zz -r scripts/eco2_picture.py -rd start=START.def -rd final=FINAL.def -rd lefs="LEF ..."
-#         -rd out=PICTURE.png [-rd width=240] [-rd strip=45]
+#         -rd out=PICTURE.png [-rd width=240] [-rd strip=45] [-rd whole=1]
 
 import re
 
@@ -50,15 +50,17 @@ start_cells, _ = read_components(start)
 final_cells, die = read_components(final)
 print(f"eco2_picture: {len(start_cells)} start and {len(final_cells)} final components")
 
-# Show the west and east strips side by side, the engines between them left out
-strip_width = float(globals().get("strip", "45"))
-gap = 4.0
+# Show the west and east strips side by side, the engines between them left out, or the
+# whole die of an engine
+whole = globals().get("whole", "") == "1"
+strip_width = die[2] / 2 if whole else float(globals().get("strip", "45"))
+gap = 0.0 if whole else 4.0
 shift = die[2] - 2 * strip_width - gap
 
 
 def place(x):
     """Picture coordinate of a die coordinate, or None in the engines' span."""
-    if x < strip_width:
+    if whole or x < strip_width:
         return x
     if x >= die[2] - strip_width:
         return x - shift
@@ -82,7 +84,7 @@ def draw(kind, master, x, y, orient, grow=False):
     cell_width, cell_height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         cell_width, cell_height = cell_height, cell_width
-    right = min(left + cell_width, strip_width if x < strip_width else 2 * strip_width + gap)
+    right = left + cell_width if whole else min(left + cell_width, strip_width if x < strip_width else 2 * strip_width + gap)
     box = pya.DBox(left, y, right, y + cell_height)
     if grow:
         center = box.center()
@@ -92,20 +94,20 @@ def draw(kind, master, x, y, orient, grow=False):
 
 
 for name, (master, x, y, orient) in final_cells.items():
-    if master.startswith(("FILLER", "TAPCELL")):
+    if master.startswith(("FILLER", "TAPCELL", "DECAP")):
         continue
-    if master == "ldpc_engine":
+    if master == "ldpc_engine" or master.startswith("fakeram"):
         draw("block", master, x, y, orient)
     elif name.startswith("spare_"):
         draw("spare", master, x, y, orient, grow=True)
     elif name in start_cells:
         draw("start", master, x, y, orient)
 for name, (master, x, y, orient) in start_cells.items():
-    if name not in final_cells and not master.startswith(("FILLER", "TAPCELL")):
+    if name not in final_cells and not master.startswith(("FILLER", "TAPCELL", "DECAP")):
         draw("removed", master, x, y, orient, grow=True)
 print("eco2_picture: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
-if not counts["spare"] or not counts["removed"]:
-    raise SystemExit("eco2_picture: no spare cell or no removed cell in the strips")
+if not counts["spare"] or not (whole or counts["removed"]):
+    raise SystemExit("eco2_picture: no spare cell, or no removed cell in the strips")
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
