@@ -33,10 +33,13 @@ The layout adds the 2,222 cells of the patched cones and 123 buffers of the
 repair (82 for slew and load, 41 for hold). The sweep removed exactly the 1,781 cells that the count found:
 1,703 gates of the 1.0 synthesis and 78 buffers of the 1.0 repair (22 hold,
 31 load_slew and 25 rebuffer). The layout script checks the two lists
-against each other and stops if they differ. Of the 5,541 rerouted nets,
-3,558 are the nets that the ECO opened and about 120 are the repair's. The
-router moved the wires of the other 1,860 or so to make way, as its
-detailed routing does around routed nets.
+against each other and stops if they differ. Sign-off counts a net as rerouted
+when it is gone, new or wired otherwise. Of the 5,541, counted again from the
+start and final DEFs while ECO 2 was planned, 1,781 nets are gone with the
+removed cells, 2,345 are new and 1,415 are start nets wired otherwise, of the
+1,336 start nets that the ECO opened and a few neighbours. An earlier version
+of this record took about 1,860 of them for neighbours that the router moved,
+which was wrong.
 
 Only the 1,024 counter registers, the counter clock gate's enable and the
 error bit ``reply_error`` have new fan-in. No register, port, pin, clock
