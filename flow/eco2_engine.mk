@@ -8,14 +8,21 @@ ECO2_SPARES := flow/eco2/spares.tcl
 .PHONY: eco2-engine-route eco2-engine-spef eco2-engine-gds eco2-engine-views eco2-engine-equiv \
         eco2-engine-correlation
 
-# Spare groups on the routed 1.0 engine, every start cell locked
-$(ECO2_ENGINE_STAMPS)/route.sha256: $(ECO2_ENGINE_START).odb FORCE
-	$(call write_stamp,$(ECO2_ENGINE_START).odb flow/ldpc_engine/eco2.tcl $(ECO2_SPARES) $(ENGINE_FLOW) \
-	  constraints/$(ENGINE_LEVEL).sdc,$(PNR_VERSION))
+# Spare groups on the routed 1.0 engine, every start cell locked and every start wire held,
+# and a comparison with the start DEF that fails on any changed start net or cell
+$(ECO2_ENGINE_STAMPS)/route.sha256: $(ECO2_ENGINE_START).odb $(ECO2_ENGINE_START).def FORCE
+	$(call write_stamp,$(ECO2_ENGINE_START).odb $(ECO2_ENGINE_START).def flow/ldpc_engine/eco2.tcl \
+	  flow/ldpc_engine/eco2_sites.tcl $(ECO2_SPARES) $(ENGINE_FLOW) constraints/$(ENGINE_LEVEL).sdc \
+	  scripts/eco2_compare_def.py,$(PNR_VERSION))
 
 $(ECO2_ENGINE_ROUTED).odb: $(ECO2_ENGINE_STAMPS)/route.sha256
 	$(call run_pnr,flow/ldpc_engine/eco2.tcl,$(ECO2_ENGINE)/route/route.log,$(ECO2_ENV) BUILD_DIR=$(ECO2) \
 	  ECO_START=$(ECO2_ENGINE_START).odb)
+	@python3 scripts/eco2_compare_def.py --selftest > $(ECO2_ENGINE)/route/compare.log 2>&1 \
+	  && python3 scripts/eco2_compare_def.py $(ECO2_ENGINE_START).def $(ECO2_ENGINE_ROUTED).def --new-nets 'spare_*' \
+	  --new-cells 'spare_*' 'FILLER_ECO2_*' --dropped-cells 'FILLER_*' >> $(ECO2_ENGINE)/route/compare.log 2>&1; \
+	  status=$$?; grep "^compare:\|^figure" $(ECO2_ENGINE)/route/compare.log | grep -v "self-test caught"; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 $(ECO2_ENGINE_ROUTED).def $(ECO2_ENGINE_ROUTED).v $(ECO2_ENGINE_ROUTED)_power.v: $(ECO2_ENGINE_ROUTED).odb
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/eco2/spares.tcl
+source [file join [file dirname [info script]] eco2_sites.tcl]
 
 set start_db [env_or ECO_START build/ldpc_engine/route/ldpc_engine.odb]
 set eco_dir [stage_dir route]
@@ -73,16 +74,79 @@ foreach quadrant $quadrants index {0 1 2 3} {
 lappend targets control0 {*}[spare_centroid u_ctrl.]
 lappend targets control1 {*}[spare_centroid {u_load. u_unload.}]
 
-# Add the groups and legalize them around the locked start cells
-global_route -start_incremental
+# Note the start fillers, which the legalizer removes
+set start_fillers {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set box [$inst getBBox]
+    lappend start_fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      [$box xMin] [$box yMin] [$box xMax] [$inst getPlacementStatus] [$inst getSourceType]]
+  }
+}
+
+# Add the groups. Each cell goes to the nearest free site where its own metal and a way to
+# each tied pin stay clear of the start wires, since those will not make way for the ties.
+site_index
+set reach [to_dbu 20.0]
 foreach {name x y} $targets {
-  spare_group_create $name $x $y
+  foreach inst [spare_group_create $name $x $y] {
+    if {[site_place $inst [to_dbu $x] [to_dbu $y] $reach] < 0} {
+      error "flow: no site within [to_um $reach] um of $x $y fits [$inst getName]"
+    }
+  }
+}
+
+# Legalize the groups around the locked start cells, which should move none of them
+set sites {}
+dict for {name group} $spare_groups {
+  foreach inst [lindex $group 2] {
+    dict set sites [$inst getName] [$inst getOrigin]
+  }
 }
 spare_groups_legalize
+set moved 0
+dict for {name origin} $sites {
+  if {[[[block] findInst $name] getOrigin] ne $origin} {
+    incr moved
+  }
+}
+puts "figure spares_moved_by_legalizer $moved"
 global_connect
-global_route -end_incremental
 
-# Fill the rows again with the route stage's fillers, so that the router sees them
+# Put back every start filler that no spare overlaps
+set spare_spans {}
+dict for {name group} $spare_groups {
+  foreach inst [lindex $group 2] {
+    set box [$inst getBBox]
+    dict lappend spare_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set restored 0
+foreach filler $start_fillers {
+  lassign $filler name master_name orient x y x_end status source
+  set overlap 0
+  if {[dict exists $spare_spans $y]} {
+    foreach span [dict get $spare_spans $y] {
+      if {$x < [lindex $span 1] && $x_end > [lindex $span 0]} {
+        set overlap 1
+        break
+      }
+    }
+  }
+  if {$overlap} {
+    continue
+  }
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  $inst setSourceType $source
+  incr restored
+}
+puts "figure start_fillers [llength $start_fillers]"
+puts "figure start_fillers_restored $restored"
+
+# Fill the sites that the spares left over
 set fillers {}
 foreach flavor $threshold_flavors {
   set tag [dict get $vt_tags $flavor]
@@ -90,18 +154,62 @@ foreach flavor $threshold_flavors {
     lappend fillers ${cell}_ASAP7_75t_$tag
   }
 }
-filler_placement $fillers
+filler_placement -prefix FILLER_ECO2_ $fillers
 global_connect
 check_placement -verbose
 
+# Hold every routed net: set its wire aside and draw its shapes as special wiring. The router
+# moves plain wires of any type to make way, dont_touch or not, but leaves special wiring alone.
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set held {}
+foreach net [[block] getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set via_box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$via_box xMin]}] \
+        [expr {[$shape yMin] - [$via_box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  dict set held [$net getName] $wire
+}
+puts "figure held_nets [dict size $held]"
+
 # Route the tie nets
+global_route
+file delete $report_dir/ties_drc.rpt
+detailed_route -output_drc $report_dir/ties_drc.rpt
+
+# Give the held nets their own wires back
+dict for {name wire} $held {
+  set net [[block] findNet $name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+
+# Check the final wires
+run_hook check_routes
 file delete $eco_dir/drc.rpt
-detailed_route -output_drc $eco_dir/drc.rpt
+drt::check_drc -output_file $eco_dir/drc.rpt
 set report [open $eco_dir/drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
 puts "figure router_violations $violations"
-run_hook check_routes
 
 # Count the nets whose wires changed
 set end_wires [wire_signatures]
