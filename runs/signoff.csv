@@ -35,6 +35,24 @@ hosur_ldpc_eco1,setup_slack_ns,0.023354
 hosur_ldpc_eco1,synth_cells,15889
 hosur_ldpc_eco1,timed_endpoints,25104
 hosur_ldpc_eco1,wire_length_um,1.08918e+06
+hosur_ldpc_eco2,bench_cycles_per_codeword,432
+hosur_ldpc_eco2,bench_mean_iterations,5.8
+hosur_ldpc_eco2,bench_peak_iterations,20
+hosur_ldpc_eco2,bench_steady_end_ns,12339.4
+hosur_ldpc_eco2,bench_steady_start_ns,2844.5
+hosur_ldpc_eco2,cell_area_um2,4793.18
+hosur_ldpc_eco2,core_area_um2,403897
+hosur_ldpc_eco2,die_area_um2,406720
+hosur_ldpc_eco2,excepted_endpoints,328
+hosur_ldpc_eco2,exceptions,10
+hosur_ldpc_eco2,hold_slack_ns,0.003772
+hosur_ldpc_eco2,max_delays_ns,15.709
+hosur_ldpc_eco2,period_ns,0.709
+hosur_ldpc_eco2,power_mw,655.959
+hosur_ldpc_eco2,setup_slack_ns,0.028808
+hosur_ldpc_eco2,synth_cells,15889
+hosur_ldpc_eco2,timed_endpoints,25104
+hosur_ldpc_eco2,wire_length_um,1.08829e+06
 ldpc_engine,cell_area_um2,9341.79
 ldpc_engine,core_area_um2,23992.8
 ldpc_engine,die_area_um2,43226.7
@@ -47,3 +65,15 @@ ldpc_engine,setup_slack_ns,0.018094
 ldpc_engine,synth_cells,53161
 ldpc_engine,timed_endpoints,50278
 ldpc_engine,wire_length_um,580844
+ldpc_engine_eco2,cell_area_um2,9394.27
+ldpc_engine_eco2,core_area_um2,23992.8
+ldpc_engine_eco2,die_area_um2,43226.7
+ldpc_engine_eco2,excepted_endpoints,0
+ldpc_engine_eco2,exceptions,2
+ldpc_engine_eco2,hold_slack_ns,0.004345
+ldpc_engine_eco2,period_ns,0.709
+ldpc_engine_eco2,power_mw,78.6929
+ldpc_engine_eco2,setup_slack_ns,0.017985
+ldpc_engine_eco2,synth_cells,53161
+ldpc_engine_eco2,timed_endpoints,50278
+ldpc_engine_eco2,wire_length_um,581140
