@@ -101,3 +101,14 @@ eco2-engine-correlation: $(ECO2_ENGINE_ROUTED).v $(ECO2_ENGINE_ROUTED).spef $(EC
 	  --spef $(ECO2_ENGINE_ROUTED).spef --out $(ECO2_ENGINE)/correlation/eco2 > $(ECO2_ENGINE)/correlation.log 2>&1; \
 	  status=$$?; grep -v "^\(SS\|TT\|FF\) " $(ECO2_ENGINE)/correlation.log; \
 	  echo "correlate: table in $(ECO2_ENGINE)/correlation.log"; exit $$status
+
+# Picture of the 1.2 engine with its spare groups (red)
+$(ECO2_ENGINE)/route/spares.png: $(ECO2_ENGINE_ROUTED).def $(ECO2_ENGINE_START).def scripts/eco2_picture.py
+	klayout -zz -r scripts/eco2_picture.py -rd start=$(ECO2_ENGINE_START).def -rd final=$(ECO2_ENGINE_ROUTED).def \
+	  -rd lefs="$(CELL_LEFS) $(ECO2_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" -rd whole=1 -rd width=300 \
+	  -rd out=$@ > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+	convert $@ -colors 32 PNG8:$@
+	tail -3 $(@D)/picture.log
+
+.PHONY: eco2-engine-picture
+eco2-engine-picture: $(ECO2_ENGINE)/route/spares.png
