@@ -297,3 +297,89 @@ HOSUR-LDPC specification, section ECO 1: counter clear.
        ID, ENGINE_BUSY and unmapped addresses in the refusal test
        (HOSUR-LDPC specification, section ECO 1: counter clear).
      - The bench check of the ECO's sign-off configuration.
+
+ECO 2 review
+============
+
+The ECO 2 section of the plan, first written as a power recovery that
+removed hold buffers and downsized cells in both levels, was checked against
+the requirements and the released project before the ECO's work began. Five
+cases failed, and the plan was fixed. The engine now keeps its hold buffers,
+and power is no longer a goal of the release. The fixes are part of the
+HOSUR-LDPC specification, section ECO 2: spare cells and input-chain trim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 27 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R16
+     - High
+     - The engine flow repairs hold at the memories' clock pins with 15 ps
+       beyond the constraints' 8 ps uncertainty, because the memory model
+       is typical-only. A trim down to +3 ps at sign-off takes one buffer of
+       10 to 14 ps off nearly every one of the 1,596 memory inputs of an
+       engine, which leaves them at +3 to +7 ps where they had about
+       +17.5 ps. It spends the memory model's allowance and recovers little
+       else. The first plan also read run R7 the wrong way round. The
+       flow's extraction reads more hold than sign-off, so the engine flow
+       added too few buffers rather than too many.
+     - The engine keeps every hold buffer, and its stage adds spare cells
+       only. The specification gives the reason.
+     - Run E3, with the engine's hold buffer count and the worst hold slack
+       at the memory inputs before and after.
+   * - R17
+     - High
+     - Spare flops without a scan input, or scan flops on no chain, stop
+       ``scripts/scan_shift.py`` ("flops or latches have no scan input",
+       "scan flops are on no chain"). Both 1.2 levels then fail the own
+       checks and ``make signoff`` fails. A fix that later used such a flop
+       would leave a working flop outside scan.
+     - Spare flops are ``SDFHx1`` with SI and SE tied. The scan check skips
+       exactly the flops on the spare list that the spare-cell report
+       writes, and still fails on any other flop off a chain. A fix that
+       uses a spare flop stitches it into its unit's chain in the same metal
+       change.
+     - ``make eco2-scan-shift`` on both 1.2 levels, and its self-test on a
+       spare-named flop that is not on the spare list, which must fail.
+       ``make eco2-spare-report`` on both levels.
+   * - R18
+     - Medium
+     - Flat timing reads the engine's route-stage SPEF, which the router
+       extracts without via resistance. It gives +13.9 ps of setup where the
+       engine's sign-off gives +18.1 ps (run R10), and 2.5 ps too much
+       hold, so a path at +0.5 ps of hold passes flat timing at +3 ps.
+     - The engine 1.2 SPEF and views come from an extraction with the
+       platform's via resistance, which must agree with sign-off within
+       1 ps on the worst 100 setup and hold paths of each corner. Flat
+       timing of the 1.2 top reads that SPEF.
+     - ``make eco2-engine-correlation``, with its self-test on the
+       router-extracted SPEF, and the correlation table of run E3. Flat
+       timing of the 1.2 top in ``make eco2-check``.
+   * - R19
+     - Medium
+     - The frozen placement item fails on every removed start cell that is
+       not listed as an exception. About four buffers come off each of the
+       258 used stream inputs, so the first run fails on about 1,000 cells
+       of the top, whose names are known only after timing. A wildcard such
+       as ``hold*`` would take every hold buffer out of the check.
+     - A timing-only pass chooses the removals and writes the list. The
+       exceptions and the goals are written from it before the layout, and
+       the layout stage stops if its removals differ from the list.
+     - ``make eco2-config-check``, and the frozen check of the 1.2 top with
+       its ``cells_removed`` figure against the list (run E3).
+   * - R20
+     - Medium
+     - A power maximum set at the estimate fails on an error of a fraction
+       of a milliwatt. Removing all 5,705 hold buffers of every engine would
+       save about 10.6 mW (1.6% of 656.6 mW), and the chain trim alone well
+       under 1%.
+     - Power is not a goal of the release. The estimate comes from the
+       per-instance power of release 1.1's sign-off, and the goal is power
+       at most release 1.1's figure.
+     - The power figure and goal of each 1.2 sign-off, and the
+       before-and-after table of run E4.

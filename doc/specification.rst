@@ -1136,3 +1136,233 @@ and FF, scan shift through every chain, four-state reset on the RTL and the
 routed netlist, targets, memory vias and drop. ``make signoff`` builds and
 signs off the engine, the 1.0 top and the ECO top, and ``make handoff``
 writes the 1.1 views beside those of 1.0.
+
+ECO 2: spare cells and input-chain trim
+=======================================
+
+Release 1.2 places spare cells in the engine and in the top, so that later
+fixes can be made in metal alone, and shortens the hold chains on the top's
+stream inputs. Its function, ports, registers and pins are those of release
+1.1, and no RTL, testbench or test case changes. Both levels are made as
+ECOs on routed databases, beside the released stages, which make still
+rebuilds to the hand-off files of releases 1.0 and 1.1. Engine 1.2 starts
+from the routed 1.0 engine, and top 1.2 from the routed 1.1 top (commit
+d44f7c8) with the engine 1.2 views.
+
+Neither released level has a spare cell, so every fix up to release 1.1
+changed the base layers. The revision also takes three known weaknesses of
+the released levels at their causes:
+
+* The stream inputs carry hold chains about twice as long as the fast
+  corner needs, because hold was repaired on the global route's longer
+  clock estimate (run R8). About four of the eight buffers on each of the
+  258 used stream inputs can go.
+* The engine's route-stage SPEF, which flat timing and the engine's views
+  read, comes from the router's extraction, which leaves out the vias'
+  resistance. It reads 4.2 ps less setup and 2.5 ps more hold than sign-off
+  (run R7).
+* The slow view of the top asks 6.3 ps more setup at ``m_axis_tready`` than
+  its layout needs (run V1). The cause is the timing model's writer, which times every input check with each output loaded to its driver's capacitance limit and ignores the constraints' 10 fF load. ``m_axis_tdata[22]`` is an output that the collector also reads, so its slow transition at 184 fF reached a gate on the way to ``u_collector.event_iterations[3]`` and raised that flop's setup time by 5.5 ps.
+
+Spare cells
+-----------
+
+Every spare group holds the same 15 cells:
+
+========  =======================  =====  ==========
+Kind      Cell                     Count  Area (um2)
+========  =======================  =====  ==========
+``inv``   ``INVx1_ASAP7_75t_R``    4      0.175
+``nand``  ``NAND2x1_ASAP7_75t_R``  2      0.175
+``nor``   ``NOR2x1_ASAP7_75t_R``   2      0.175
+``aoi``   ``AOI21x1_ASAP7_75t_R``  1      0.117
+``oai``   ``OAI21x1_ASAP7_75t_R``  1      0.117
+``xor``   ``XOR2x1_ASAP7_75t_R``   1      0.175
+``flop``  ``SDFHx1_ASAP7_75t_R``   2      0.729
+``tie``   ``TIELOx1_ASAP7_75t_R``  2      0.087
+Group                              15     1.750
+========  =======================  =====  ==========
+
+The mix serves a fix of about 20 gates and a few flops in any unit. A spare
+is named ``spare_<group>_<kind><index>``, with the index counted from 0
+within its kind (``spare_lane3a_nand1``, ``spare_lane3a_flop0``,
+``spare_lane3a_tie0``). Tie cell 0 holds every input of the gates low
+through net ``spare_<group>_low0``, and tie cell 1 holds the flops' D, SI,
+SE and CLK low through net ``spare_<group>_low1``. The outputs stay
+open. The spare cells, their tie cells and their tie nets are dont_touch.
+With SI, SE and CLK tied, the spare flops are on no scan chain and on no
+clock tree, so the clock tree of the start layout is unchanged.
+
+The spares are drawn in RVT because they idle until a fix. From the typical
+Liberty, averaged over the input states, a group leaks 1.6 nW in RVT and
+15.4 nW in LVT. The engine's 30 groups thus add 0.05 uW, which fits in the
+0.1 uW between release 1.1's 78.6899 mW and the engine's power goal of
+78.69 mW, where LVT spares (0.46 uW) would not. In the kit's delay tables
+these RVT cells are about a quarter slower than their LVT versions, which a
+fix on a critical path must allow for. The flows read the RVT views only in
+the ECO 2 stages and checks.
+
+======  ==============================  ==========================================  =====
+Level   Groups                          Placed at                                   Count
+======  ==============================  ==========================================  =====
+Engine  ``lane0a``, ``lane0b`` to       The logic of each lane, two per lane        24
+        ``lane11a``, ``lane11b``
+Engine  ``check0`` to ``check3``        The four quadrants of ``syndrome_file``     4
+Engine  ``control0``, ``control1``      ``engine_ctrl`` and the load and unload     2
+                                        units
+Top     ``dispatch0`` to ``dispatch3``  The dispatcher, west strip                  4
+Top     ``collect0`` to ``collect3``    The collector, east strip                   4
+Top     ``apb0``, ``apb1``              The APB block, south end of the east strip  2
+Top     ``counters0``, ``counters1``    ``engine_counters``, east strip             2
+======  ==============================  ==========================================  =====
+
+Each engine holds 30 groups, 450 cells and 52.5 um2 of spares, and the top
+12 groups, 180 cells and 21.0 um2 outside the engines. Each group is
+legalized at the centroid of its unit's cells, found by instance name. The
+two groups of a lane stand one below and one above its centroid.
+
+The scan check skips exactly the flops on the spare list that the spare-cell
+report writes, and still fails on any other flop off a chain. A fix that
+uses a spare flop must stitch it into its unit's scan chain in the same
+metal change, and the flop then leaves the spare list.
+
+Method
+------
+
+``make eco2-engine-route`` runs ``flow/ldpc_engine/eco2.tcl`` on the routed
+1.0 engine database. It locks every start cell and puts each spare in the
+nearest free site where the cell's own metal and a way to each tied pin stay
+clear of the start wires. It then puts back every start filler that no spare
+covers, fills the rest, and routes the tie nets with every start wire held
+as special wiring, since the router otherwise moves neighbouring wires, the
+clock tree's among them, however they are marked. The stage stops on a
+router violation or a wiring fault, and on any start net or cell that
+differs from the start DEF. It repairs and resizes nothing. The engine 1.2 SPEF comes from the
+extraction below, and the released view script writes the LEF and Liberty
+views from it. The LEF must keep the 1.0 engine's pins and obstructions.
+
+The engine keeps every hold buffer. Its flow repairs hold at the memories'
+clock pins with 15 ps beyond the constraints' 8 ps uncertainty, because the
+memory model is typical-only, and most of the 5,705 hold buffers of an
+engine sit within one buffer of that margin. A trim down to +3 ps would
+spend that allowance and recover little else.
+
+``make eco2-top-trim`` runs a timing-only pass
+(``flow/hosur_ldpc/eco2_trim.tcl``) on the routed 1.1 top with the engine
+1.2 views, at FF and SS in func and shift mode, on the extraction below.
+Each session loads one corner and reads the wires before the constraints,
+as sign-off does, since otherwise the port budgets take another reference
+register. On each stream input it removes the longest run of consecutive
+hold buffers of one load whose delay, edge by edge, fits within the
+input's worst hold slack less 5 ps. That is the +3 ps that each
+stream-input path must keep at sign-off, and 2 ps for the rerouted wire.
+The first cell on each port's net stays, so that no long port wire is
+routed again.
+``make eco2-config`` writes the list into the top's sign-off configuration
+before the layout, and ``make eco2-config-check`` fails when the
+configuration differs from what the pass gives.
+
+``make eco2-top-route`` then runs ``flow/hosur_ldpc/eco2.tcl`` on the routed
+1.1 top database:
+
+1. Lock every start cell and take the fillers out.
+2. Remove the listed buffers and join the loads of each to its input net.
+   The stage stops if a listed cell is missing or is not a one-input buffer,
+   and if its removals differ from the list.
+3. Place the 12 spare groups in free sites of the strips.
+4. Route and fill as the engine stage does, with the same stops.
+
+The top stage repairs nothing. Its GDS holds the engine 1.2 layout, and its
+views are written without the cause of the slow view's miss.
+
+Extraction
+----------
+
+Every SPEF of release 1.2 comes from ``scripts/extract_rc.tcl``, which runs
+in OpenROAD outside the router. It reads the LEFs and the routed DEF, gives
+each cut layer the platform's via resistance and extracts with the
+platform's rules. The router's own extraction leaves the cuts out (run R7),
+and OpenROAD cannot read the router's newer database, hence the DEF. On the
+routed 1.0 engine it gives sign-off's SS parasitics net for net.
+
+``make eco2-engine-correlation`` times the engine 1.2 netlist on this SPEF
+and compares the result with sign-off's timing on the worst 100 setup and
+the worst 100 hold endpoints of each corner (SS, TT and FF, func mode).
+It fails on any difference above 1 ps that is not listed with its cause.
+Its self-test runs the same comparison on the router-extracted SPEF of the
+1.0 engine, which must fail. Flat timing of the 1.2 top reads the engine 1.2
+SPEF.
+
+Margins and goals
+-----------------
+
+Setup at SS may lose at most 2 ps against release 1.1's sign-off, and hold
+at FF must keep +3 ps, in both modes:
+
+======  =====  ===============  ==========  =================
+Level   Mode   Setup at SS      Hold at FF  Release 1.1 setup
+======  =====  ===============  ==========  =================
+Engine  func   >= +16.09 ps     >= +3 ps    +18.09 ps
+Engine  shift  >= +4,307.09 ps  >= +3 ps    +4,309.09 ps
+Top     func   >= +21.35 ps     >= +3 ps    +23.35 ps
+Top     shift  >= +2,167.35 ps  >= +3 ps    +2,169.35 ps
+======  =====  ===============  ==========  =================
+
+Flat timing of the 1.2 top with its eight 1.2 engines must give at least
++10 ps of setup and +3 ps of hold in both modes at SS and FF. It counts the
+port budgets from the register that the top's own timing takes as its mean
+clock arrival, as sign-off does with the engines as macros. The engine's
+utilization stays within 2 points of 62%.
+
+The ``[frozen]`` table of each configuration keeps ports, pins, pin order,
+outline, clock tree and placement. The engine's starts from the routed 1.0
+engine DEF with no exception. The top's starts from the routed 1.1 top DEF
+and lists the removed buffers by name as exceptions, written from the pass.
+Power must stay at or below release 1.1's figure. It is no goal of the
+release beyond that, since the trim saves well under 1% of the cluster's
+656.6 mW at the workload.
+
+=================  ======  ======================  ==================================================
+Figure             Engine  Top                     Derivation
+=================  ======  ======================  ==================================================
+``cells_added``    495     198                     Spare cells and expected repair cells, and a tenth
+                                                   more
+``cells_removed``  0       934                     The list of the timing-only pass
+``cells_moved``    0       0                       Every start cell is locked
+``cells_resized``  0       0                       No start cell is sized
+``nets_rerouted``  1,920   2,462                   Twice the estimate
+``power_mw``       78.69   656.55                  Release 1.1's figure
+=================  ======  ======================  ==================================================
+
+The estimate was written before the first ECO 2 layout, from the pass, the
+spare plan and the per-instance power of release 1.1's sign-off:
+
+=======================  ==================  ========================
+Item                     Engine              Top
+=======================  ==================  ========================
+Cells removed            0                   934
+Spare cells added        450                 180
+Repair cells expected    0                   0
+Nets rerouted            960                 1,231
+Power at the workload    78.6900 mW          656.01 mW
+=======================  ==================  ========================
+
+The engine's nets are its 60 tie nets and up to two neighbors for each of
+the 450 new cells. Sign-off counts a net as rerouted when it is gone, new or wired otherwise, so the top's are the 934 nets that the removed buffers drove, the 24 tie nets, and the 257 opened input nets with ECO 1's share of rewired neighbours (1,415 for 1,336 opened). The top's power is release 1.1's less the 0.539 mW that the removed buffers drew in its sign-off, with 0.02 uW of spare leakage.
+
+Sign-off and checks
+-------------------
+
+Both configurations include the locked limits unchanged, and the top's
+reads the ECO 1 design and bench. The equivalence checker proves each 1.2
+netlist equal to its level's RTL, the top's with the ECO 1 patch, with the
+spare cells seen as unconnected logic.
+
+``make eco2-check`` runs the project's own checks on both 1.2 levels as on
+1.0 and 1.1, with flat timing at the bounds above. ``make eco2-spare-report``
+counts the spares by kind and group and fails on an input off a tie net, a
+connected output or a spare on a chain. ``make eco2-scan-shift`` shifts
+through every chain with the spare lists, and its self-test on a
+spare-named flop that is not on the list must fail. ``make check-manifests``
+rebuilds the hand-off files of releases 1.0 and 1.1 and compares them with
+their manifests. Run E3 records the ECO and run E4 the release.
