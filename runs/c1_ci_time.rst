@@ -164,6 +164,23 @@ The ECO's steps took 163 s (bench), 179 s (covers), 73 s (layout) and 9 s
 (equivalence), and its mutants (601 s) ran beside the top's. The longest steps were
 again mutants-top (658 s) and check (604 s).
 
+ECO 2
+-----
+
+Release 1.2 adds three steps: the engine 1.2 stage through detailed routing
+with its parasitics and views, the top 1.2 stage with the check of the
+configuration's list against the timing-only pass, and the equivalence of
+both 1.2 netlists. A clean clone of commit f23324a, the release commit of
+1.2, ran ``.ci/run`` with an empty HOME while the release run E4 built its
+layouts and signed off the engine beside it::
+
+   ci: 0 of 27 steps failed, 1275 s wall time, 3692 s of steps
+
+``.ci/run`` ended with 29 passed and 0 failed after 21 min of wall time. The
+new steps took 70 s (engine 1.2), 62 s (top 1.2) and 27 s (equivalence), and
+the longest steps were again mutants-top (673 s), eco1-mutants (601 s) and
+check (574 s).
+
 Not measured
 ------------
 
