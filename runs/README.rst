@@ -33,6 +33,10 @@ E1    hosur_ldpc   eb22027   ECO        +23.4     0         +8.7      n/a       
 E2    ldpc_engine  d44f7c8   sign-off   +18.1     0         +4.7      n/a          0      43,227       e2_
 E2    hosur_ldpc   d44f7c8   sign-off   +23.3     0         +8.7      n/a          0      406,720      e2_
 E2    hosur_ldpc   d44f7c8   ECO        +23.4     0         +8.7      n/a          0      406,720      e2_
+E3    ldpc_engine  f23324a   ECO        +17.8     0         +4.7      n/a          0      43,227       e3_
+E3    hosur_ldpc   f23324a   ECO        +28.8     0         +3.8      n/a          0      406,720      e3_
+E4    ldpc_engine  f23324a   sign-off   +17.8     0         +4.7      n/a          0      43,227       e4_
+E4    hosur_ldpc   f23324a   sign-off   +28.8     0         +3.8      n/a          0      406,720      e4_
 ====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
@@ -49,6 +53,8 @@ E2    hosur_ldpc   d44f7c8   ECO        +23.4     0         +8.7      n/a       
 .. _r10: r10_release.rst
 .. _e1: e1_eco1.rst
 .. _e2: e2_release.rst
+.. _e3: e3_eco2.rst
+.. _e4: e4_release.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
@@ -60,8 +66,12 @@ top at +24.3 ps after the counter read select became one-hot.
 Run E1 lays ECO 1 onto the routed 1.0 top and gives sign-off's figures of
 the ECO top (level ``hosur_ldpc``, configuration ``hosur_ldpc_eco1``), and
 the release run E2 rebuilds and signs off the engine, the 1.0 top and the
-ECO top from a clean checkout of release 1.1. Each release's hand-off
-manifest stands in manifest_1.0.txt and manifest_1.1.txt. The
+ECO top from a clean checkout of release 1.1. Run E3 lays ECO 2 onto the
+routed 1.0 engine and 1.1 top (configurations ``ldpc_engine_eco2`` and
+``hosur_ldpc_eco2``), and the release run E4 rebuilds every level from a
+clean checkout of release 1.2 and signs off its two levels. Each release's
+hand-off manifest stands in manifest_1.0.txt, manifest_1.1.txt and
+manifest_1.2.txt. The
 release run R10 gives sign-off's figures at both levels on layouts that
 it rebuilt from a clean checkout. Its DRC column is the router's count, as
 for the other route runs, and the rule deck's markers of the open ``drc`` row
