@@ -20,6 +20,8 @@ include flow/eco1_bench.mk
 include flow/eco2_engine.mk
 include flow/eco2_top.mk
 include flow/eco2_checks.mk
+include flow/eco3.mk
+include flow/eco3_top.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
