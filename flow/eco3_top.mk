@@ -7,7 +7,7 @@ ECO3_TAP := flow/eco3/tap.tcl
 ECO3_RUNS := func_slow func_fast shift_slow shift_fast
 
 .PHONY: eco3-estimate eco3-config eco3-config-check eco3-top-route eco3-top-spef eco3-top-timing eco3-top-gds \
-        eco3-top-views eco3-top-equiv eco3-top-picture
+        eco3-top-views eco3-top-equiv eco3-top-picture eco3-top-trim
 
 # Timing-only pass of each mode at SS and FF: the tap rewired on the 1.2 layout, the start
 # wires as extracted and the changed nets' wires estimated from their pins
@@ -115,3 +115,28 @@ eco3-top-views: $(ECO3_TOP_ROUTED).v $(ECO3_TOP_ROUTED).spef $(ECO3_TOP)/abstrac
 eco3-top-equiv: $(ECO3_TOP_ROUTED).v $(ECO3_NETLIST)
 	$(ECO2_ENV) SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_RUN) $(TOP_LEVEL) $(ECO3_TOP_ROUTED).v \
 	  $(ECO3_TOP)/synth/files.txt $(ECO3_TOP)/equiv $(ENGINE_LEVEL)
+
+# Stream-input chains and the port budgets' registers of the 1.3 top, by release 1.2's pass
+ECO3_TRIM_TABLES := $(foreach mode,func shift,$(foreach corner,fast slow,$(ECO3_TOP)/route/timing/trim_$(mode)_$(corner).tsv))
+
+$(ECO3_TOP)/route/timing/trim_%.tsv: $(ECO3_TOP_ROUTED).odb $(ECO3_TOP_ROUTED).spef flow/hosur_ldpc/eco2_trim.tcl
+	$(call run_pnr,flow/hosur_ldpc/eco2_trim.tcl,$(ECO3_TOP)/route/timing/trim_$*.log,$(ECO2_ENV) BUILD_DIR=$(ECO3) \
+	  ECO_START=$(ECO3_TOP_ROUTED).odb ECO_SPEF=$(ECO3_TOP_ROUTED).spef TRIM_DIR=$(ECO3_TOP)/route/timing \
+	  SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
+
+eco3-top-trim: $(ECO3_TRIM_TABLES)
+
+# Picture of the east strip with the used spares (red), the other spares (green) and the
+# changed nets' wires (blue)
+ECO3_CHANGED_NETS = $(shell sed -n 's/^# Changed nets: //p' $(ECO3_TOP_CONFIG))
+
+$(ECO3_TOP)/route/east_strip.png: $(ECO3_TOP_ROUTED).def $(ECO3_TOP)/eco/used_spares.txt scripts/eco3_picture.py
+	klayout -zz -r scripts/eco3_picture.py -rd final=$(ECO3_TOP_ROUTED).def -rd used=$(ECO3_TOP)/eco/used_spares.txt \
+	  -rd nets="$(ECO3_CHANGED_NETS)" -rd lefs="$(CELL_LEFS) $(ECO2_CELL_LEFS) $(ECO2_ENGINE)/abstract/$(ENGINE_LEVEL).lef" \
+	  -rd out=$@ > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+	convert $@ -colors 32 PNG8:$@
+	tail -3 $(@D)/picture.log
+
+$(ECO3_TOP)/eco/used_spares.txt: $(ECO3_TOP_ROUTED).odb
+
+eco3-top-picture: $(ECO3_TOP)/route/east_strip.png

@@ -72,7 +72,7 @@ if {$listed ne ""} {
   report_nets $table layout $nets
   close $table
   puts "estimate: wrote $out_dir/estimate_$tag.tsv"
-  return
+  exit
 }
 
 # Start layout
