@@ -383,3 +383,96 @@ HOSUR-LDPC specification, section ECO 2: spare cells and input-chain trim.
        at most release 1.1's figure.
      - The power figure and goal of each 1.2 sign-off, and the
        before-and-after table of run E4.
+
+ECO 3 review
+============
+
+Release 1.2 showed the fix of R20 to be wrong. It set power at most release
+1.1's figure, and the engine's spares and their tie wires, which the
+estimate left out, missed that goal by 2.9 uW (run E3). The power goal of
+ECO 3 therefore counts the change's own cells and wires. The ECO 3 section
+of the plan was then checked against the requirements and the released
+project before the ECO's work began. Five cases failed, and the plan was
+fixed. The fixes are part of the HOSUR-LDPC specification, section ECO 3:
+sector error bit in metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 27 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R21
+     - Medium
+     - Codeword 4 of the basic set (tag ec9a) already decodes to a zero
+       syndrome with a wrong stored CRC, so the new case folder of the
+       plan was not needed. Nor was there room for its run, since the
+       twelve bench runs of the ECO 1 configuration take 35.9 of the 40 s
+       that sign-off allows. The status beat of that codeword carries bit
+       27 at 1, which the locked bench rejects, because bits 31:27 must be
+       0 and every beat is compared with the released stream files. A
+       model that gave the bit would change 9 of the 10 released status
+       files and break the lock.
+     - The model and the case files stay as released. The bench patch
+       leaves bit 27 out of the file comparison and the format check, and
+       checks it on every status beat against NOT bit 24 OR bit 25 OR bit
+       26 of the expected status. The released sets reach each cause
+       alone, no cause and two together.
+     - Cluster bench of the ECO 3 configuration on its twelve runs, with
+       the covers ``sector_syndrome_seen``, ``sector_crc_seen``,
+       ``sector_framing_seen``, ``sector_clean_seen`` and
+       ``sector_two_causes_seen``.
+   * - R22
+     - Medium
+     - A tap at the output stage fails under back-pressure. With data beat
+       143 held, the status beat moves to the skid register and the CRC
+       unit clears at that edge. The output register loads the status beat
+       from the skid register a cycle later, when a flag formed from the
+       live compare sets the cleared CRC against the stored one and marks
+       a clean sector as bad.
+     - The flag enters the next state of ``gen_data[27]`` at the status
+       load, where the compare is final. The RTL patch puts it in the same
+       register as the netlist change does.
+     - Cluster bench of the ECO 3 configuration, run
+       ``test=backpressure,seed=3``. The equivalence checker on the 1.3
+       netlist against the RTL with the ECO 1 and ECO 3 patches
+       (``make eco3-top-equiv``).
+   * - R23
+     - Medium
+     - About ten nets change, so ``nets_rerouted`` is set near 20. An
+       unheld incremental route in ECO 2 moved 194 neighbouring nets for
+       60 tie nets, clock leaf nets among them (run E3). At that rate about
+       32 neighbours move and the goal fails. A moved collector clock leaf
+       would also take hold from the stream inputs, which keep +3.8 ps
+       against the +3 ps margin.
+     - The changed nets are routed with every other start wire held as
+       special wiring, and the stage stops if any other start net or any
+       cell differs from the 1.2 layout.
+     - The frozen check and the ``nets_rerouted`` figure of the ECO 3
+       sign-off, and hold at the stream inputs in run E5.
+   * - R24
+     - Low
+     - The stop rule compared the estimated slack with the floors
+       directly. A tap estimated at +28.0 ps passes, and a loss of 1.93 ps,
+       as ECO 2's routed trim had against its timing-only pass (run E3),
+       leaves +26.07 ps against the +26.81 ps floor, found only at
+       sign-off. The estimate also left out the existing paths through the
+       nets that gain a load.
+     - Each estimated slack must clear its floor by a stated guard, 10 ps
+       for wires that are routed anew, and the estimate covers every path
+       through a net that gains a load.
+     - ``make eco3-config``, which fails on a path short of its floor and
+       guard. The estimate against the routed slack of each changed path
+       in run E5.
+   * - R25
+     - Low
+     - ECO 3 patches the collector's RTL, but CI ran only its bench, so no
+       mutant of the new expression would run. The 30 minutes given for
+       CI were not measured with ECO 1's 601 s of mutants already sharing
+       the machine.
+     - CI adds the ECO 3 cover count and mutants after its bench, and the
+       wall time is measured.
+     - CI on a clean clone, with the measured wall time in run C1.

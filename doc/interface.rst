@@ -101,7 +101,8 @@ Bits        Field           Meaning
 24          syndrome zero   1 when decoding ended with a zero syndrome
 25          CRC error       1 when the computed CRC differs from the stored CRC
 26          framing error   1 when ``s_axis_tlast`` came early or late
-31:27       0
+27          sector error    1 when bit 24 is 0, bit 25 is 1 or bit 26 is 1
+31:28       0
 63:32       CRC             CRC-32 computed over the decoded sector (beats 0 to 127)
 127:64      0
 ==========  ==============  ========================================================
@@ -319,6 +320,15 @@ counter was refused with ``apb_pslverr`` high and had no effect, and only a
 core reset cleared the counters. Every other port, register, address and
 reset behaves as in release 1.0, and a write to ID, ENGINE_BUSY or an
 unmapped address is still refused.
+
+Changes from release 1.2
+========================
+
+Release 1.3 sets bit 27 of the status word to the sector error, so that
+the host can pass or retire a sector on one bit. In releases 1.0 to 1.2
+this bit was 0. Bits 31:28 of the status word are still 0, and data beats
+are unchanged, since bit 27 of a data beat is a data bit. Every port,
+register, counter, handshake and reset behaves as in release 1.2.
 
 Engine ports
 ============

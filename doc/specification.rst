@@ -1366,3 +1366,258 @@ through every chain with the spare lists, and its self-test on a
 spare-named flop that is not on the list must fail. ``make check-manifests``
 rebuilds the hand-off files of releases 1.0 and 1.1 and compares them with
 their manifests. Run E3 records the ECO and run E4 the release.
+
+ECO 3: sector error bit in metal
+================================
+
+Release 1.3 adds a sector error bit to the status word, so that the host can
+pass or retire a sector on one bit. Bit 27 of the status beat is 1 when
+decoding ended with a nonzero syndrome (bit 24 low), when the computed CRC
+differs from the stored CRC (bit 25) or when a framing error was seen
+(bit 26), and 0 otherwise. Bits 31:28 stay 0. Data beats are unchanged,
+because bit 27 of a data beat is a data bit. Counters, registers,
+handshakes and resets are those of release 1.2. You find the field in the
+HOSUR-LDPC interface, section Status word.
+
+Release 1.3 is a metal-only revision of the top, made on the routed 1.2 top
+with the spare cells that release 1.2 placed beside the collector. The
+engine stays at release 1.2, with the same GDS, abstract and views. It is
+the first use of the spares and the first layout whose base layers are
+frozen.
+
+Tap point
+---------
+
+The RTL change is ``eco/eco3_rtl.patch``, a patch of ``collector.sv`` on
+top of ECO 1's patch. ``make eco3-sources`` applies it to a copy under
+``build/eco3/``. The flag ``sector_error`` is formed as
+``!word_zero || crc_error || word_framing`` and takes bit 27 of
+``status_beat``. It therefore enters the next state of the beat register
+``gen_data[27]`` at the status load, where the CRC compare is final. A
+later tap would be wrong. The CRC unit clears as the status beat leaves
+``gen_data``, and under back-pressure the output register loads the status
+beat from the skid register a cycle or more later, so a flag formed there
+from the live compare would mark clean sectors as bad. The netlist change
+sits in the same register's next state, so that equivalence compares like
+with like.
+
+``flow/eco3/tap.tcl`` finds the nets in the routed 1.2 netlist by query
+from the named registers:
+
+======================  =================================================================
+Net                     Tap
+======================  =================================================================
+``_11244_``             D of ``gen_data[27]``, from its AO32 load gate
+``_05049_``             QN of ``word_zero``, the inverted zero flag
+``_05050_``             QN of ``word_framing``, the inverted framing flag
+``_11164_``             CRC input of the load gate of ``gen_data[25]``
+``net7734``             Status load input of the load gate of ``gen_data[24]``
+======================  =================================================================
+
+Note that ``_11164_`` carries ``crc_error`` OR NOT status load. It equals
+``crc_error`` whenever the status beat loads, which is the only cycle in
+which the new logic acts.
+
+Spare cells and logic
+---------------------
+
+The tap script takes the spare group nearest to the register and the first
+free cell of each kind in it. That group is ``collect1`` in the east strip,
+centred at (760.9, 252.8) um and 18.1 um from the register. Its cells are
+RVT and stay where release 1.2 placed them.
+
+========================  =======  ==========================  ==========================
+Cell                      Type     Inputs                      Output
+========================  =======  ==========================  ==========================
+``spare_collect1_nor0``   NOR2x1   ``_05049_``, ``_11164_``    ``eco3_zero_crc_clean``
+``spare_collect1_nand0``  NAND2x1  ``eco3_zero_crc_clean``,    ``eco3_sector_error``
+                                   ``_05050_``
+``spare_collect1_aoi0``   AOI21x1  ``net7734`` AND             ``eco3_status_data27_n``
+                                   ``eco3_sector_error``,
+                                   ``_11244_``
+``spare_collect1_inv0``   INVx1    ``eco3_status_data27_n``    ``eco3_status_data27``
+========================  =======  ==========================  ==========================
+
+The NOR2 gives 1 when the syndrome is zero and the CRC is clean, and the
+NAND2 turns this and the inverted framing flag into the sector error. The
+AOI21 ANDs the sector error with the status load, ORs the old D and
+inverts, and the inverter restores the polarity. The inverter's output
+``eco3_status_data27`` is the new D of ``gen_data[27]``, which thus loads
+the old next state OR (status load AND sector error). No spare flop is
+used, so the scan chains are unchanged. The used cells leave the spare
+list, and ``collect1`` keeps three INVx1, one NAND2x1, one NOR2x1, its
+OAI21x1, its XOR2x1 and both SDFHx1 free. The other 41 groups are not
+touched.
+
+Ten nets change:
+
+* ``_11244_``, which now drives the AOI21 instead of the register
+* ``_05049_``, ``_05050_``, ``_11164_`` and ``net7734``, which each gain a
+  load
+* ``spare_collect1_low0``, the group's gate tie net, which loses the used
+  inputs
+* the four new nets ``eco3_zero_crc_clean``, ``eco3_sector_error``,
+  ``eco3_status_data27_n`` and ``eco3_status_data27``
+
+Estimate
+--------
+
+The estimate was made and the goals written before the first layout
+(``make eco3-estimate``, ``make eco3-config``, run E5). A timing-only pass
+(``flow/hosur_ldpc/eco3_estimate.tcl``) makes the change on the routed 1.2
+top and times it at SS and FF in both modes. Every other net keeps its
+extracted wire. ``scripts/eco3_estimate_spef.py`` estimates each changed
+net from its pins as 1.5 times the Manhattan distance plus 2 um of M2
+(46.2 ohm and 0.185 fF per um) with a V1 of 17.2 ohm at each end. The pass
+covers the new paths and every existing path through a net that gains a
+load.
+
+Each changed path must clear its floor by a guard of 10 ps. That is five
+times the 1.93 ps by which ECO 2's routed trim fell short of its own
+timing-only pass (run E3), because here every changed net is routed anew.
+``scripts/eco3_config.py`` fails when a path falls short. The worst path
+through each net, in ps:
+
+==========================  ===============  ===============  ===========
+Net                         Setup, SS func   Setup, SS shift  Hold, FF
+==========================  ===============  ===============  ===========
+``_11244_``                 +90.56           +4,381.56        +76.14
+``_05049_``                 +365.65          +4,656.65        +29.07
+``_05050_``                 +403.41          +4,694.41        +28.79
+``_11164_``                 +103.68          +4,394.68        +61.15
+``net7734``                 +155.05          +4,446.05        +87.72
+``eco3_zero_crc_clean``     +103.68          +4,394.68        +80.24
+``eco3_sector_error``       +103.68          +4,394.68        +73.15
+``eco3_status_data27_n``    +90.56           +4,381.56        +73.15
+``eco3_status_data27``      +90.56           +4,381.56        +73.15
+Floor                       +26.81           +2,179.88        +3.00
+Floor and guard             +36.81           +2,189.88        +13.00
+==========================  ===============  ===============  ===========
+
+Hold is the same in both modes. The tie net ``spare_collect1_low0`` has no
+timed path. The worst setup path is bit 27's D, and the worst hold path runs
+from the QN of ``word_framing`` to a scan input.
+
+The power estimate adds the new wires and pins at the activity of release
+1.2's sign-off, at TT and 0.7 V. The spares' own switching is taken equal to
+that of the net each drives. Coupling to neighbouring nets is counted at
+ECO 2's measured 0.065 fF per um of new wire and 0.092 uW per fF.
+
+==========================  ==================  ========  ========
+Net                         Toggles per second  Added fF  uW
+==========================  ==================  ========  ========
+``_11244_``                 2.285e8             2.74      0.154
+``_05049_``                 0                   4.17      0.000
+``_05050_``                 0                   4.55      0.000
+``_11164_``                 6.319e6             1.73      0.003
+``net7734``                 6.319e6             4.18      0.006
+``spare_collect1_low0``     0                   0.00      0.000
+``eco3_zero_crc_clean``     6.319e6             1.40      0.004
+``eco3_sector_error``       6.319e6             1.55      0.005
+``eco3_status_data27_n``    2.349e8             1.61      0.185
+``eco3_status_data27``      2.349e8             5.75      0.661
+Coupling of 104.5 um                                      0.622
+Total                                                     1.641
+==========================  ==================  ========  ========
+
+Margins and goals
+-----------------
+
+Setup at SS may lose at most 2 ps against release 1.2's sign-off, and hold
+at FF must keep +3 ps, in both modes:
+
+=====  =================  ==========  =================
+Mode   Setup at SS        Hold at FF  Release 1.2 setup
+=====  =================  ==========  =================
+func   >= +26.808 ps      >= +3 ps    +28.808 ps
+shift  >= +2,179.882 ps   >= +3 ps    +2,181.882 ps
+=====  =================  ==========  =================
+
+Flat timing of the 1.3 top with its eight 1.2 engines must give at least
++10 ps of setup and +3 ps of hold in both modes at SS and FF.
+
+The ``[frozen]`` table starts from the DEF of the routed 1.2 top and keeps
+ports, pins, pin order, outline, clock tree, placement and base layers. It
+also keeps V7, M8, V8 and M9, the power-only layers above the signal stack.
+It has no exception. The goals were written from the estimate and are never
+loosened. ECO 2's engine power goal was set at the previous figure and left
+nothing for the change's own wires, so this goal counts them.
+
+=================  ==========  ==========================================================
+Figure             Max         Derivation
+=================  ==========  ==========================================================
+``cells_added``    0           The change uses placed spares
+``cells_removed``  0           No cell is removed
+``cells_moved``    0           No cell is moved
+``cells_resized``  0           No cell is sized
+``nets_rerouted``  20          Twice the 10 changed nets
+``power_mw``       655.969239  Release 1.2's 655.959239 mW and the greater of twice the
+                               estimate (3.3 uW) and 0.01 mW
+=================  ==========  ==========================================================
+
+Layout
+------
+
+``make eco3-top-route`` runs ``flow/hosur_ldpc/eco3.tcl`` on the routed 1.2
+top database:
+
+1. Find the tap nets and the spares by query, and stop unless the changed
+   nets are those of the sign-off configuration.
+2. Move each used input from the tie net to its new net, connect the
+   outputs and move the D pin of ``gen_data[27]`` to the inverter.
+3. Destroy the wires of the changed nets and hold every other routed net's
+   wires as special wiring. Shapes of nets with the clock tree's
+   non-default rule are drawn wider by the rule's extra spacing.
+4. Route the 10 nets and check antennas. A violation may be repaired by a
+   metal bridge only.
+5. Give the held nets their wires back, check the rules, and compare every
+   start net and cell with the start layout. The stage stops on any
+   difference outside the list of changed nets.
+
+The clock shapes are widened because the router keeps only its plain
+spacing from special wiring. A first run without them put a rerouted net on
+the track beside a clock net, inside the clock rule's double spacing. The
+stage moves, adds, removes and resizes no cell and changes no filler.
+
+After the stage, ``scripts/eco3_compare_def.py`` compares the start and
+final DEFs and fails on any other changed net or any changed cell. Its
+self-test must first catch seven faulty DEFs.
+``make eco3-top-gds`` merges the GDS with engine 1.2's, the SPEF comes from
+the extraction with via resistance, and ``make eco3-top-views`` writes the
+1.3 views by release 1.2's script.
+
+The layout of run E5:
+
+===========================  ================================
+Figure                       Result
+===========================  ================================
+Router violations            0
+Antenna violations           0
+New wire                     113 um (M2 20, M3 40, M4 46, M5 6)
+Changed nets routed          10
+Other start nets changed     0
+Cells changed                0
+Wall time                    24 s
+===========================  ================================
+
+``make eco3-top-timing`` times the layout on its extraction and sets it
+beside the estimate (run E5). Setup at SS of the paths through the new cells came
+out 47 to 68 ps above the estimate (bit 27's D at +149.63 ps in func). The
+worst path through ``net7734`` ends at ``gen_data[39]`` and gains only a
+pin load, and it came out 3.1 ps below its estimate. Hold at FF came out
+0.7 to 26 ps below the estimate, because the estimate's pessimistic wire
+resistance added delay, which favours hold. The lowest routed hold on a
+changed path is +25.74 ps (QN of ``word_zero``). Hold at the stream inputs
+stays at +3.8 ps. The equivalence checker finds the 1.3 netlist equal to
+the RTL with the ECO 1 and ECO 3 patches (``make eco3-top-equiv``).
+
+Not covered
+-----------
+
+The model and every test case file stay as released, and the released
+status files hold bit 27 at 0. The cluster testbench therefore leaves bit
+27 out of the file comparison and checks it on every status beat against
+the expected bits 24 to 26. No counter counts sector errors. The guard of
+the estimate bounds a loss of setup only. Hold can come out well below an
+estimate made with pessimistic wires, and this change passed on its
+margin. Run E5 records the ECO and run E6 the release.
