@@ -22,6 +22,8 @@ include flow/eco2_top.mk
 include flow/eco2_checks.mk
 include flow/eco3.mk
 include flow/eco3_top.mk
+include flow/eco3_checks.mk
+include flow/eco3_bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
@@ -191,7 +193,8 @@ mutants-top:
 # mutants step that ends open on a listed pending row passes.
 CI_STEPS ?= model bench-engine bench-top covers mutants-engine mutants-top synth place-engine engine-route \
             engine-gds engine-views place-top top-route top-gds top-views early-engine early-top check equiv \
-            eco1-bench eco1-covers eco1-mutants eco1-route eco1-equiv eco2-engine eco2-top eco2-equiv
+            eco1-bench eco1-covers eco1-mutants eco1-route eco1-equiv eco2-engine eco2-top eco2-equiv \
+            eco3-bench eco3-covers eco3-mutants eco3-top eco3-equiv
 CI_DIR := $(BUILD_DIR)/ci
 CI_TARGETS := $(addprefix ci-,$(CI_STEPS))
 
@@ -252,6 +255,20 @@ CI_GOALS_eco2-top := eco2-config-check eco2-top-route
 CI_GOALS_eco2-equiv := eco2-engine-equiv eco2-top-equiv
 CI_THREADS_eco2-equiv := 2
 
+# Release 1.3 patches the collector on top of ECO 1: its bench follows ECO 1's, its mutants
+# run beside ECO 1's, and its metal-only stage on the routed 1.2 top runs through detailed
+# routing before its equivalence
+ci-eco3-bench: $(call ci_steps,eco1-bench)
+ci-eco3-covers: $(call ci_steps,eco3-bench)
+ci-eco3-mutants: $(call ci_steps,mutants-top eco3-bench)
+ci-eco3-top: $(call ci_steps,eco2-top)
+ci-eco3-equiv: $(call ci_steps,eco3-top)
+CI_GOALS_eco3-top := eco3-top-route
+CI_GOALS_eco3-equiv := eco3-top-equiv
+CI_THREADS_eco3-bench := 2
+CI_THREADS_eco3-mutants := 4
+CI_THREADS_eco3-equiv := 2
+
 # Threads and make jobs of each step, about 15 threads in all. The layout stages keep the
 # default THREADS of 4, so that they repeat the layouts of a serial run.
 CI_THREADS_model := 1
@@ -291,6 +308,9 @@ CI_OWNS_eco1-route := $(ECO1_STAMPS)/synth.sha256 $(ECO1_STAMPS)/route.sha256
 CI_OWNS_eco2-engine := $(foreach stage,route spef views,$(ECO2_ENGINE_STAMPS)/$(stage).sha256)
 CI_OWNS_eco2-top := $(foreach stage,start_spef trim route,$(ECO2_TOP_STAMPS)/$(stage).sha256)
 CI_STAMPS += $(CI_OWNS_eco2-engine) $(CI_OWNS_eco2-top)
+CI_OWNS_eco3-top := $(ECO3_STAMPS)/route.sha256
+CI_OWNS_eco3-equiv := $(ECO3_STAMPS)/synth.sha256
+CI_STAMPS += $(CI_OWNS_eco3-top) $(CI_OWNS_eco3-equiv)
 
 # Run one step in a make of its own. It reads the makefiles when the step starts, so the
 # top's synthesis finds the engine's view once that exists. The parent's job slots are

@@ -89,6 +89,20 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy_spef,$(level)_eco2,
 
 HANDOFF_NAMES += $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)_eco2/,$(call handoff_names,$(level))))
 
+# Everything that releases 1.0 to 1.2 handed off
+HANDOFF_RELEASED_12_NAMES := $(HANDOFF_NAMES)
+
+# Release 1.3, the top alone, changed by ECO 3 in metal in a build folder of its own and timed
+# on engine 1.2's views, whose set stays that of release 1.2
+HANDOFF_ECO3 := $(TOP_LEVEL)_eco3
+HANDOFF_ECO3_BUILD := $(BUILD_DIR)/eco3
+
+$(eval $(call handoff_level,$(HANDOFF_ECO3),$(TOP_LEVEL),$(HANDOFF_ECO3_BUILD),$(ECO2_ENV) BUILD_DIR=$(HANDOFF_ECO3_BUILD), \
+  $(HANDOFF_ECO2_MACROS_$(TOP_LEVEL))))
+$(eval $(call handoff_copy_spef,$(HANDOFF_ECO3),$(TOP_LEVEL),$(HANDOFF_ECO3_BUILD)))
+
+HANDOFF_NAMES += $(addprefix $(HANDOFF_ECO3)/,$(call handoff_names,$(TOP_LEVEL)))
+
 # Every deliverable and the manifest, which is written afresh each time for the commit at hand
 handoff: handoff-selftest $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_NAMES)
@@ -100,9 +114,9 @@ handoff-selftest: $(BUILD_DIR)/$(ENGINE_LEVEL)/route/$(ENGINE_LEVEL).v scripts/h
 # Make the released hand-off files again and hold each to the manifest of its release,
 # after checking that a manifest with a changed digest or a missing file fails. With
 # HANDOFF_DIR and HANDOFF_WORK in an empty folder, every file is made anew.
-RELEASE_MANIFESTS := runs/manifest_1.0.txt runs/manifest_1.1.txt
+RELEASE_MANIFESTS := runs/manifest_1.0.txt runs/manifest_1.1.txt runs/manifest_1.2.txt
 
-check-manifests: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_RELEASED_NAMES)) scripts/check_manifest.py $(RELEASE_MANIFESTS)
+check-manifests: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_RELEASED_12_NAMES)) scripts/check_manifest.py $(RELEASE_MANIFESTS)
 	python3 scripts/check_manifest.py --selftest $(HANDOFF_DIR) $(RELEASE_MANIFESTS)
 	python3 scripts/check_manifest.py $(HANDOFF_DIR) $(RELEASE_MANIFESTS)
 
@@ -115,8 +129,11 @@ ECO1_VIEW_INPUTS := $(addprefix $(HANDOFF_ECO1_BUILD)/$(TOP_LEVEL)/,route/$(TOP_
 ECO2_VIEW_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_ECO2_BUILD)/$(level)/,route/$(level).v \
                       route/$(level).spef $(foreach corner,$(HANDOFF_CORNERS),abstract/$(level)_$(corner).lib)))
 
-.PHONY: check-views-release check-views-eco1 check-views-eco2
-check-views: check-views-release check-views-eco1 check-views-eco2
+ECO3_VIEW_INPUTS := $(addprefix $(HANDOFF_ECO3_BUILD)/$(TOP_LEVEL)/,route/$(TOP_LEVEL).v route/$(TOP_LEVEL).spef \
+                      $(foreach corner,$(HANDOFF_CORNERS),abstract/$(TOP_LEVEL)_$(corner).lib))
+
+.PHONY: check-views-release check-views-eco1 check-views-eco2 check-views-eco3
+check-views: check-views-release check-views-eco1 check-views-eco2 check-views-eco3
 
 check-views-release: $(wildcard $(VIEW_INPUTS))
 	@$(call require_files,$(VIEW_INPUTS))
@@ -133,6 +150,11 @@ check-views-eco2: $(wildcard $(ECO2_VIEW_INPUTS))
 	$(ECO2_ENV) python3 scripts/check_views.py --selftest --build $(HANDOFF_ECO2_BUILD) --threads $(THREADS)
 	$(ECO2_ENV) python3 scripts/check_views.py --build $(HANDOFF_ECO2_BUILD) --threads $(THREADS) \
 	  --figures $(HANDOFF_ECO2_BUILD)/check_views/figures.json
+
+check-views-eco3: $(wildcard $(ECO3_VIEW_INPUTS))
+	@$(call require_files,$(ECO3_VIEW_INPUTS))
+	$(ECO2_ENV) python3 scripts/check_views.py --build $(HANDOFF_ECO3_BUILD) --levels $(TOP_LEVEL) --threads $(THREADS) \
+	  --work $(HANDOFF_ECO3_BUILD)/$(TOP_LEVEL)/check_views --figures $(HANDOFF_ECO3_BUILD)/$(TOP_LEVEL)/check_views/figures.json
 
 # Check that a fast view against slow timing, and a view short of one port's arcs, fail
 check-views-selftest: $(wildcard $(VIEW_INPUTS))

@@ -1,4 +1,4 @@
-# Whole sign-off of the newest release, 1.2, and the builds of every release
+# Whole sign-off of the newest release, 1.3, and the builds of every release
 
 SIGNOFF ?= signoff
 SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff
@@ -13,8 +13,11 @@ SIGNOFF_ECO2_BUILD ?= eco2-engine-route eco2-engine-spef eco2-engine-gds eco2-en
                       eco2-top-route eco2-top-spef eco2-top-gds eco2-top-views
 SIGNOFF_ECO2_ENGINE := $(ENGINE_LEVEL)_eco2
 SIGNOFF_ECO2_TOP := $(TOP_LEVEL)_eco2
-SIGNOFF_LEVELS ?= $(SIGNOFF_ECO2_ENGINE) $(SIGNOFF_ECO2_TOP)
-SIGNOFF_CHECKS ?= eco2-check
+# Release 1.3 changes the routed 1.2 top in metal alone and keeps engine 1.2
+SIGNOFF_ECO3_BUILD ?= eco3-sources eco3-synth eco3-top-route eco3-top-spef eco3-top-gds eco3-top-views
+SIGNOFF_ECO3_TOP := $(TOP_LEVEL)_eco3
+SIGNOFF_LEVELS ?= $(SIGNOFF_ECO2_ENGINE) $(SIGNOFF_ECO3_TOP)
+SIGNOFF_CHECKS ?= eco2-check eco3-check
 
 .PHONY: signoff signoff-layouts signoff-engine signoff-top signoff-eco1
 
@@ -49,13 +52,14 @@ signoff-eco1:
 signoff-level:
 	$(call run_signoff,$(SIGNOFF_LEVEL))
 
-# Build the engine, the top and both ECOs in make calls of their own, since a top's synthesis
+# Build the engine, the top and the ECOs in make calls of their own, since a top's synthesis
 # stamp takes the engine's view into account only when make starts with that view present
 signoff-layouts:
 	$(MAKE) --no-print-directory $(SIGNOFF_ENGINE_BUILD)
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_BUILD)
 	$(MAKE) --no-print-directory $(SIGNOFF_ECO1_BUILD)
 	$(MAKE) --no-print-directory $(SIGNOFF_ECO2_BUILD)
+	$(MAKE) --no-print-directory $(SIGNOFF_ECO3_BUILD)
 
 # Layouts of every release, then one whole sign-off at a time of the newest release's levels
 # (the engine first, whose report the top's levels check reads) and their own checks. A
