@@ -186,8 +186,9 @@ corner, apart from three setup ends at SS where the router's timer reads
 OA and AO gates slower than sign-off's (run E3). The 1.2 cluster views are written without
 the cause of the slow view's extra 6.3 ps at ``m_axis_tready``, and ``make
 check-views`` gives 252 of 252 figures in agreement for the 1.2 sets. They are written
-with a capacitance limit of 31.59 fF on every output, the largest output net
-under the constraints' 10 fF load, where the earlier views carried each
+with a capacitance limit on every output of the largest output net under
+the constraints' 10 fF load (33.29 fF in the slow view, 33.32 fF in the
+typical and 33.37 fF in the fast view), where the earlier views carried each
 driver's own limit, so a load of more than about 10 fF on an output shows as
 a limit violation in your timing.
 

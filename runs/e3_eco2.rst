@@ -128,7 +128,8 @@ collector, so its slow transition reached an AO32 gate on the way to
 23.30 to 28.79 ps. Loading every output that way in the router reproduced
 the view to 0.01 ps. ``flow/hosur_ldpc/abstract_eco2.tcl`` sets a
 capacitance limit on the design of the largest output net under the
-constraints' 10 fF (31.59 fF) before it writes the views, which the 1.2
+constraints' 10 fF (31.59 fF on the 1.1 top, 33.29 to 33.37 fF from the
+slow to the fast corner on the 1.2 top) before it writes the views, which the 1.2
 views then carry on every output. On the 1.1 top the slow view then read
 -186.7 ps against the layout's -187.3 ps. On the 1.2 layouts ``make check-views-eco2`` passed with all 252 figures in
 agreement (120 of the engine, 132 of the top), the slow view reading
