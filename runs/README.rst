@@ -37,6 +37,7 @@ E3    ldpc_engine  f23324a   ECO        +17.8     0         +4.7      n/a       
 E3    hosur_ldpc   f23324a   ECO        +28.8     0         +3.8      n/a          0      406,720      e3_
 E4    ldpc_engine  f23324a   sign-off   +17.8     0         +4.7      n/a          0      43,227       e4_
 E4    hosur_ldpc   f23324a   sign-off   +28.8     0         +3.8      n/a          0      406,720      e4_
+E5    hosur_ldpc   4d0a09f   ECO        +28.8     0         +3.8      n/a          0      406,720      e5_
 ====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
@@ -55,6 +56,7 @@ E4    hosur_ldpc   f23324a   sign-off   +28.8     0         +3.8      n/a       
 .. _e2: e2_release.rst
 .. _e3: e3_eco2.rst
 .. _e4: e4_release.rst
+.. _e5: e5_eco3.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
@@ -69,7 +71,8 @@ the release run E2 rebuilds and signs off the engine, the 1.0 top and the
 ECO top from a clean checkout of release 1.1. Run E3 lays ECO 2 onto the
 routed 1.0 engine and 1.1 top (configurations ``ldpc_engine_eco2`` and
 ``hosur_ldpc_eco2``), and the release run E4 rebuilds every level from a
-clean checkout of release 1.2 and signs off its two levels. Each release's
+clean checkout of release 1.2 and signs off its two levels. Run E5 makes ECO 3
+in metal on the routed 1.2 top (configuration ``hosur_ldpc_eco3``). Each release's
 hand-off manifest stands in manifest_1.0.txt, manifest_1.1.txt and
 manifest_1.2.txt. The
 release run R10 gives sign-off's figures at both levels on layouts that

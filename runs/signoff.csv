@@ -53,6 +53,24 @@ hosur_ldpc_eco2,setup_slack_ns,0.028808
 hosur_ldpc_eco2,synth_cells,15889
 hosur_ldpc_eco2,timed_endpoints,25104
 hosur_ldpc_eco2,wire_length_um,1.08829e+06
+hosur_ldpc_eco3,bench_cycles_per_codeword,432
+hosur_ldpc_eco3,bench_mean_iterations,5.8
+hosur_ldpc_eco3,bench_peak_iterations,20
+hosur_ldpc_eco3,bench_steady_end_ns,12339.4
+hosur_ldpc_eco3,bench_steady_start_ns,2844.5
+hosur_ldpc_eco3,cell_area_um2,4793.18
+hosur_ldpc_eco3,core_area_um2,403897
+hosur_ldpc_eco3,die_area_um2,406720
+hosur_ldpc_eco3,excepted_endpoints,328
+hosur_ldpc_eco3,exceptions,10
+hosur_ldpc_eco3,hold_slack_ns,0.003772
+hosur_ldpc_eco3,max_delays_ns,15.709
+hosur_ldpc_eco3,period_ns,0.709
+hosur_ldpc_eco3,power_mw,655.96
+hosur_ldpc_eco3,setup_slack_ns,0.028808
+hosur_ldpc_eco3,synth_cells,15736
+hosur_ldpc_eco3,timed_endpoints,25104
+hosur_ldpc_eco3,wire_length_um,1.08833e+06
 ldpc_engine,cell_area_um2,9341.79
 ldpc_engine,core_area_um2,23992.8
 ldpc_engine,die_area_um2,43226.7
