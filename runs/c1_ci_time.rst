@@ -181,6 +181,25 @@ new steps took 70 s (engine 1.2), 62 s (top 1.2) and 27 s (equivalence), and
 the longest steps were again mutants-top (673 s), eco1-mutants (601 s) and
 check (574 s).
 
+ECO 3
+-----
+
+Release 1.3 adds five steps: the ECO 3 bench with coverage, its cover
+count, its mutants, the metal-only stage on the routed 1.2 top through
+detailed routing (with its DEF comparison) and the equivalence of the 1.3
+netlist. The mutants run beside ECO 1's, after the top's. A clean clone of
+commit 97ce34f ran ``.ci/run`` with an empty HOME while the release run E6
+built its layouts beside it::
+
+   ci: 0 of 32 steps failed, 1286 s wall time, 4619 s of steps
+
+``.ci/run`` ended with 34 passed and 0 failed after 21 min of wall time. The
+new steps took 150 s (bench), 185 s (covers), 648 s (mutants), 49 s
+(layout) and 15 s (equivalence). The longest steps were eco1-mutants (651
+s), eco3-mutants (648 s) and mutants-top (635 s), and the chain of the top's
+mutants and either ECO's mutants set the wall time, as it did for release
+1.2 (1,275 s).
+
 Not measured
 ------------
 
