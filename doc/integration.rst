@@ -52,6 +52,56 @@ Placed cells                        26,730              27,294
 Take the 1.1 views from ``build/handoff/hosur_ldpc_eco1/`` (see `Hand-off
 views`_). They hold the same engine views as release 1.0.
 
+Release 1.3
+===========
+
+Release 1.3 sets bit 27 of the status beat to the sector error, which was
+0 in releases 1.0 to 1.2. The bit is 1 when decoding ended with a nonzero
+syndrome (bit 24 low), when the CRC compare failed (bit 25) or when a
+framing error was seen (bit 26), so the host can pass or retire a sector
+on one bit (HOSUR-LDPC interface, section Status word). Data beats, bits
+31:28 of the status word, counters, registers, handshakes and resets are
+those of release 1.2. The change is made in metal alone on the routed 1.2
+cluster with four spare cells of group ``collect1``, and the engine stays
+at release 1.2 with the same GDS, abstract and views. Ports, pins, outline,
+clock tree, placement and the base layers are those of release 1.2, so
+every other section of these notes holds for release 1.3. Its figures come
+from run E5 on commit 4d0a09f.
+
+==================================  ============================  ============================================
+Figure                              Release 1.2 (E4)              Release 1.3 (E5)
+==================================  ============================  ============================================
+Cluster setup slack, sign-off (SS)  +28.8 ps                      +28.8 ps
+Cluster hold slack, sign-off (FF)   +3.8 ps                       +3.8 ps
+Flat timing, setup / hold           +19.2 / +3.8 ps               +19.2 / +3.8 ps
+Power at the workload, cluster      655.959 mW                    655.960 mW
+Static drop, sign-off               1.280%                        1.280%
+Spare cells of the cluster in use   0 of 180                      4 of 180
+==================================  ============================  ============================================
+
+Spares in use
+-------------
+
+Release 1.3 uses ``spare_collect1_nor0``, ``spare_collect1_nand0``,
+``spare_collect1_aoi0`` and ``spare_collect1_inv0`` (HOSUR-LDPC
+specification, section ECO 3: sector error bit in metal). Group
+``collect1`` keeps three inverters, one NAND2, one NOR2, its OAI21, its
+XOR2 and both scan flops tied, and the other eleven groups of the cluster
+and the 30 groups of the engine are all still tied. The spare-cell report
+of the 1.3 cluster (``make eco3-spare-report``) names the used cells with
+the nets on their pins, and its list of spares leaves them out.
+
+1.3 views
+---------
+
+Take the 1.3 cluster views from ``build/handoff/hosur_ldpc_eco3/``, built
+in ``build/eco3/hosur_ldpc/``, with the engine 1.2 set from
+``build/handoff/ldpc_engine_eco2/``. The views are written as the 1.2 views
+are, with the same output capacitance limit (33.29 fF in the slow view,
+33.32 fF in the typical and 33.37 fF in the fast view), and ``make
+check-views-eco3`` gives 132 of 132 compared figures in agreement with the
+routed 1.3 timing (run E6).
+
 Release 1.2
 ===========
 
@@ -527,13 +577,17 @@ Hand-off views
 ``make handoff`` gathers the views of each level under
 ``build/handoff/LEVEL/``, where LEVEL is ``hosur_ldpc`` (release 1.0),
 ``hosur_ldpc_eco1`` (release 1.1), ``ldpc_engine`` (releases 1.0 and 1.1),
-or ``ldpc_engine_eco2`` and ``hosur_ldpc_eco2`` (release 1.2). You need one
+``ldpc_engine_eco2`` and ``hosur_ldpc_eco2`` (release 1.2), or
+``hosur_ldpc_eco3`` (release 1.3, with the engine 1.2 set). You need one
 of the cluster sets to integrate the block, with the engine set of its
-release for flat timing. The files of the 1.1 and 1.2 sets keep the names of
+release for flat timing. The files of the later sets keep the names of
 the 1.0 set (``hosur_ldpc.gds`` and so on), and their top cells and modules
-keep the level's name too. One manifest covers the five sets, and each
-release's manifest is kept in runs/. ``make check-manifests`` makes the 1.0
-and 1.1 files again and compares them with their manifests.
+keep the level's name too. One manifest covers the six sets, and each
+release's manifest is kept in runs/. ``make check-manifests`` makes the
+files of releases 1.0 to 1.2 again and compares them with their manifests.
+The SPEF files of the 1.2 and 1.3 sets carry the date of their extraction
+in their header, so a rebuilt copy differs from the released one in that
+line alone (run E6).
 
 =====================  ==============================================  ==================================================
 View                   Content                                         How to read it
@@ -599,6 +653,10 @@ Open item                                      What sign-off saw                
 =============================================  ======================================  ==================================
 
 The 1.2 cluster's ``levels`` check is open because the 1.2 engine's run is.
+Release 1.3 keeps the engine's row and adds the cluster's rule deck row,
+``hosur_ldpc_eco3:drc``, with the same 1,212 markers inside the memories
+(run E5), for which ``make eco3-memory-vias`` stands in. Its ``levels``
+check is open on the engine's row, as at 1.2.
 
 These weaknesses are known:
 

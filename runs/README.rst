@@ -38,6 +38,8 @@ E3    hosur_ldpc   f23324a   ECO        +28.8     0         +3.8      n/a       
 E4    ldpc_engine  f23324a   sign-off   +17.8     0         +4.7      n/a          0      43,227       e4_
 E4    hosur_ldpc   f23324a   sign-off   +28.8     0         +3.8      n/a          0      406,720      e4_
 E5    hosur_ldpc   4d0a09f   ECO        +28.8     0         +3.8      n/a          0      406,720      e5_
+E6    ldpc_engine  97ce34f   sign-off   +17.8     0         +4.7      n/a          0      43,227       e6_
+E6    hosur_ldpc   97ce34f   sign-off   +28.8     0         +3.8      n/a          0      406,720      e6_
 ====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
@@ -57,6 +59,7 @@ E5    hosur_ldpc   4d0a09f   ECO        +28.8     0         +3.8      n/a       
 .. _e3: e3_eco2.rst
 .. _e4: e4_release.rst
 .. _e5: e5_eco3.rst
+.. _e6: e6_release.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
@@ -72,9 +75,11 @@ ECO top from a clean checkout of release 1.1. Run E3 lays ECO 2 onto the
 routed 1.0 engine and 1.1 top (configurations ``ldpc_engine_eco2`` and
 ``hosur_ldpc_eco2``), and the release run E4 rebuilds every level from a
 clean checkout of release 1.2 and signs off its two levels. Run E5 makes ECO 3
-in metal on the routed 1.2 top (configuration ``hosur_ldpc_eco3``). Each release's
-hand-off manifest stands in manifest_1.0.txt, manifest_1.1.txt and
-manifest_1.2.txt. The
+in metal on the routed 1.2 top (configuration ``hosur_ldpc_eco3``), and the
+release run E6 rebuilds every level from a clean checkout of release 1.3 and
+signs off engine 1.2 and the 1.3 top. Each release's
+hand-off manifest stands in manifest_1.0.txt, manifest_1.1.txt,
+manifest_1.2.txt and manifest_1.3.txt. The
 release run R10 gives sign-off's figures at both levels on layouts that
 it rebuilt from a clean checkout. Its DRC column is the router's count, as
 for the other route runs, and the rule deck's markers of the open ``drc`` row
