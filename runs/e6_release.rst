@@ -51,6 +51,23 @@ nets rerouted against 20, power 655.9597 mW against 655.9692 mW, setup
 +28.81 ps against +26.81 ps and hold +3.77 ps against +3 ps. Its figures
 agree with runs/signoff.csv from run E5 (``record``, 20 of 20).
 
+Release bars
+------------
+
+::
+
+    FAIL  goals        10 of 11 items passed, 0 s
+    SIGNOFF FAIL ldpc_engine_eco2 (not signed off): 28 passed; failed: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
+    FAIL  drc          3 of 5 items passed, 3030 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL hosur_ldpc_eco3 (not signed off): 28 passed; failed: drc, levels; not applicable: lock, antenna, rebuilt, faults
+
+Both levels fail the release bars, because at a release their open rows
+count as failures: the engine's power goal, and the top's rule deck and
+levels. The engine's run ended at 09:08:12 and the top's at 09:39:52.
+Release 1.3 is therefore not signed off.
+
 Timing by mode and corner
 -------------------------
 
