@@ -24,6 +24,8 @@ include flow/eco3.mk
 include flow/eco3_top.mk
 include flow/eco3_checks.mk
 include flow/eco3_bench.mk
+include flow/eco4.mk
+include flow/eco4_engine.mk
 
 .DELETE_ON_ERROR:
 .PHONY: model covers mutants mutants-engine mutants-top all synth synth-engine synth-top place-engine place-top abstract-engine \
