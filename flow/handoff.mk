@@ -103,6 +103,9 @@ $(eval $(call handoff_copy_spef,$(HANDOFF_ECO3),$(TOP_LEVEL),$(HANDOFF_ECO3_BUIL
 
 HANDOFF_NAMES += $(addprefix $(HANDOFF_ECO3)/,$(call handoff_names,$(TOP_LEVEL)))
 
+# Everything that releases 1.0 to 1.3 handed off
+HANDOFF_RELEASED_13_NAMES := $(HANDOFF_NAMES)
+
 # Every deliverable and the manifest, which is written afresh each time for the commit at hand
 handoff: handoff-selftest $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_NAMES)
@@ -112,13 +115,19 @@ handoff-selftest: $(BUILD_DIR)/$(ENGINE_LEVEL)/route/$(ENGINE_LEVEL).v scripts/h
 	python3 scripts/handoff_check_sdc.py --selftest --build $(BUILD_DIR) --work $(HANDOFF_WORK)/selftest
 
 # Make the released hand-off files again and hold each to the manifest of its release,
-# after checking that a manifest with a changed digest or a missing file fails. With
-# HANDOFF_DIR and HANDOFF_WORK in an empty folder, every file is made anew.
-RELEASE_MANIFESTS := runs/manifest_1.0.txt runs/manifest_1.1.txt runs/manifest_1.2.txt
+# after checking that a manifest with a changed digest or a missing file, and a record with
+# a wrong undated digest, fail. With HANDOFF_DIR and HANDOFF_WORK in an empty folder, every
+# file is made anew.
+RELEASE_MANIFESTS := runs/manifest_1.0.txt runs/manifest_1.1.txt runs/manifest_1.2.txt runs/manifest_1.3.txt
 
-check-manifests: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_RELEASED_12_NAMES)) scripts/check_manifest.py $(RELEASE_MANIFESTS)
-	python3 scripts/check_manifest.py --selftest $(HANDOFF_DIR) $(RELEASE_MANIFESTS)
-	python3 scripts/check_manifest.py $(HANDOFF_DIR) $(RELEASE_MANIFESTS)
+# The 1.2 and 1.3 SPEF files carry the extraction's run date, so a rebuilt one is held to the
+# digest of the released file without its *DATE line, where the full digest differs.
+SPEF_UNDATED_RECORDS := runs/spef_undated_1.2.txt runs/spef_undated_1.3.txt
+
+check-manifests: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_RELEASED_13_NAMES)) scripts/check_manifest.py scripts/spef_digest.py \
+                 $(RELEASE_MANIFESTS) $(SPEF_UNDATED_RECORDS)
+	python3 scripts/check_manifest.py --selftest $(HANDOFF_DIR) $(RELEASE_MANIFESTS) --undated $(SPEF_UNDATED_RECORDS)
+	python3 scripts/check_manifest.py $(HANDOFF_DIR) $(RELEASE_MANIFESTS) --undated $(SPEF_UNDATED_RECORDS)
 
 # Timing views against each level's routed timing, one corner a session. The 1.0 levels,
 # the 1.1 top and the 1.2 levels are checked apart, so that make -k shows each when one fails.
