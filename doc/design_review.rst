@@ -476,3 +476,68 @@ sector error bit in metal.
      - CI adds the ECO 3 cover count and mutants after its bench, and the
        wall time is measured.
      - CI on a clean clone, with the measured wall time in run C1.
+
+ECO 4 review
+============
+
+The ECO 4 section of the plan was checked against the requirements and the
+released project before the ECO's work began. Three cases failed, and the
+plan was fixed. The fixes are part of the HOSUR-LDPC specification, section
+ECO 4: power recovery in the engine. The estimate then fell below the stop
+rule, so the layout that R26 and R28 name as their test was never made (run
+E7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 27 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R26
+     - High
+     - The first rule timed only the paths through a swapped cell, while
+       the stage reroutes every net on the cell's pins. A sink at +60 ps on
+       a net of the engine's worst path (+17.83 ps) would pass, and that net
+       would be rerouted among held wires. Losing 3.1 ps there, as ECO 3's
+       rerouted status load did against its estimate (run E5), leaves
+       +14.7 ps against the +15.83 ps goal in both modes. Swapping an
+       internal sink of an output register's Q net reroutes that net too,
+       and the engine's views change although the port cones are kept.
+     - The setup rule applies to every path through any net on the swapped
+       cell's pins, the driver's other sinks included, and every sink of a
+       port-cone net counts as part of the cone.
+     - The estimate of run E7: every rerouted net at +40.41 ps or more at SS
+       in func, and no cell with a pin on a port-cone net among the
+       candidates. The estimate also showed that slew passed through other
+       gate inputs slows paths that touch no rerouted net, by up to 5.8 ps,
+       which this rule does not bound. No layout was made.
+   * - R27
+     - Medium
+     - The hold rule let a swap through at the +3 ps floor itself, with no
+       guard and with no look at the nets beside the rerouted ones. The
+       engine's worst hold is +4.68 ps. Shrinking a functional sink of a
+       register's QN net, which also drives the next register's scan input,
+       reroutes that net. A scan hop estimated at +3.5 ps then lands near
+       +1.6 ps after a loss like the 1.93 ps of ECO 2's routed trim against
+       its pass (run E3), and the engine fails hold, which keeps the top's
+       levels check open as well.
+     - Every path through a rerouted net, or through a net beside one,
+       keeps an estimated hold of at least +5 ps at FF, a 2 ps guard, in
+       both modes.
+     - The estimate of run E7: every rerouted net and every net with
+       coupling capacitance to one at +5.14 ps or more at FF in both modes,
+       with all coupling taken off. No layout was made.
+   * - R28
+     - Low
+     - Both 1.4 spare reports were to find every spare tied. The 1.3 top,
+       which the 1.4 top keeps, uses four spares of group ``collect1``, and
+       a report run without ECO 3's list of used cells fails on them, since
+       its self-test takes a used cell missing from the list as a fault
+       (run E5).
+     - Only the engine's report expects every spare tied. The top's report
+       takes ECO 3's list of four used cells.
+     - None. The 1.4 levels were not made, because the estimate fell below
+       the stop rule (run E7).

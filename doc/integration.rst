@@ -490,6 +490,46 @@ counts at the figure of the engine's sign-off run. The figures are estimates,
 because the record memories count with what their Liberty view and the
 assumed 1.5 mW per macro give.
 
+Engine 1.2, which releases 1.2 and 1.3 place eight times, draws its power as
+follows at TT and the workload activity of its sign-off (``make
+eco4-breakdown``, run E7). The memories' rows are estimates for the reason
+above, and the memories' leakage, 0.77 mW, is in their Liberty row.
+
+====================================  =======  ========  =======
+Group                                 Cells    mW        Share
+====================================  =======  ========  =======
+Record memories, Liberty              6        24.85     31.6%
+Record memories, assumed 1.5 mW each           9.00      11.4%
+Registers (clock pins and internal)   11,720   25.18     32.0%
+Clock tree buffers and clock gate     301      8.04      10.2%
+Hold buffers                          5,705    2.38      3.0%
+Other logic and repair buffers        43,595   9.24      11.7%
+Total                                 61,327   78.69     100%
+====================================  =======  ========  =======
+
+Tap, filler, decap and tie cells and the 450 tied spares draw nothing. By
+unit, with the power of a logic cell shared among the units that it feeds:
+
+==========================  =====  ========  =======
+Unit                        Lanes  mW        Share
+==========================  =====  ========  =======
+``u_records``                      42.71     54.3%
+``g_lane[*].u_merge``       12     9.11      11.6%
+``u_syndrome``                     8.38      10.6%
+``g_lane[*].u_candidates``  12     7.52      9.6%
+``u_ctrl``                         1.39      1.8%
+``u_load``                         0.94      1.2%
+``u_unload``                       0.61      0.8%
+Clock tree                         8.04      10.2%
+==========================  =====  ========  =======
+
+The record memories (33.85 mW) and the SDFHx1 registers (25.07 mW) are the
+two largest cell types, and the clock tree's 228 BUFx12f leaf buffers
+(6.62 mW) the third. Resizing the engine's logic in place would save at most
+0.707 mW, 0.90% of its power, within the engine's timing and slew limits
+(HOSUR-LDPC specification, section ECO 4: power recovery in the engine), so
+no release changes this figure.
+
 The specification allows a static drop of 3% per rail. It is shared as 1%
 inside the engine and 2% in the cluster, since the drops of the two levels
 add.
@@ -584,7 +624,11 @@ release for flat timing. The files of the later sets keep the names of
 the 1.0 set (``hosur_ldpc.gds`` and so on), and their top cells and modules
 keep the level's name too. One manifest covers the six sets, and each
 release's manifest is kept in runs/. ``make check-manifests`` makes the
-files of releases 1.0 to 1.2 again and compares them with their manifests.
+files of releases 1.0 to 1.3 again and compares them with their manifests.
+The SPEF files of releases 1.2 and 1.3 carry their extraction's date in the
+header, so a rebuilt one is compared by its digest without that line, which
+runs/spef_undated_1.2.txt and runs/spef_undated_1.3.txt give for the files
+that the release runs E4 and E6 handed off.
 The SPEF files of the 1.2 and 1.3 sets carry the date of their extraction
 in their header, so a rebuilt copy differs from the released one in that
 line alone (run E6).

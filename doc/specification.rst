@@ -1621,3 +1621,137 @@ the expected bits 24 to 26. No counter counts sector errors. The guard of
 the estimate bounds a loss of setup only. Hold can come out well below an
 estimate made with pessimistic wires, and this change passed on its
 margin. Run E5 records the ECO and run E6 the release.
+
+ECO 4: power recovery in the engine
+===================================
+
+ECO 4 was planned as release 1.4, which would recover switching and
+internal power in the engine by resizing cells in place on the routed
+engine 1.2. Function, ports, registers, pins and every case file would stay
+as in release 1.3, and the top would be the routed 1.3 top with eight
+resized engines. The plan stops after its estimate when the saving falls
+below 1% of engine 1.2's power. It did, at 0.707 mW against 0.79 mW, so
+release 1.3 stays the newest release and no 1.4 level exists (run E7).
+
+Power of engine 1.2
+-------------------
+
+Engine 1.2 draws 78.69 mW at TT (0.7 V) with the activity of its sign-off's
+workload run. ``make eco4-breakdown`` splits sign-off's figure by group, by
+unit and by cell type. The integration notes give the tables, and run E7
+the rules behind them.
+
+====================================  ========  =======
+Group                                 mW        Share
+====================================  ========  =======
+Record memories, Liberty              24.85     31.6%
+Record memories, assumed 1.5 mW each  9.00      11.4%
+Registers                             25.18     32.0%
+Clock tree and clock gate             8.04      10.2%
+Hold buffers                          2.38      3.0%
+Other logic and repair buffers        9.24      11.7%
+Total                                 78.69     100%
+====================================  ========  =======
+
+Leakage is 0.88 mW of the total, 0.77 mW of it in the memories' model.
+Threshold swaps therefore recover almost nothing, and only smaller cells,
+which load their drivers less and draw less internal power, can save power
+in the logic.
+
+Candidates
+----------
+
+A cell may move to a smaller drive of the same function and threshold, with
+the same pins and no greater width, keeping its origin and orientation. The
+pass leaves alone:
+
+* registers, latches and clock gates, whose clock pins belong to the tree
+* every other cell of the clock network traced from ``core_clk``
+* the record memories, the spare cells and their tie cells, and tap, tie,
+  filler and decap cells
+* every cell with a pin on a net of a port cone, from an input port to the
+  first registers or from the last registers to an output port, the other
+  sinks of such a net included, so that the engine's views and the top's
+  port budgets stay those of release 1.2
+
+The stage would reroute every net on a swapped cell's pins, so the rules
+apply to those nets, not only to the cell:
+
+* Every path through any net on the cell's pins, the driver's other sinks
+  included, keeps at least +40 ps of setup at SS in func. That is about 6%
+  of the period and more than twice the engine's worst slack of +17.8 ps,
+  so paths below +40 ps keep all their cells and wires.
+* Every path through a rerouted net, or through a net with coupling
+  capacitance to one in the extraction, keeps an estimated hold of at least
+  +5 ps at FF in both modes, a guard of 2 ps over the margin. Scan hops from
+  a register's QN are among them.
+* No slew or capacitance limit breaks at SS, TT or FF.
+
+Setup is estimated on the longest pin access, which adds 1.5 times the move
+of each swapped pin's centre plus 2 um of M2 and two V1 vias at that pin.
+Hold is estimated on the shortest, which takes every coupling capacitor off
+the rerouted nets and off their neighbours' side.
+
+Estimate
+--------
+
+``make eco4-estimate`` runs the pass on the routed 1.2 engine and its
+extraction with via resistance. Every candidate starts at its smallest size.
+Each round times the engine with the swaps at SS and FF in both modes and at
+TT for the limits, and takes power at TT. A cell whose net misses a floor
+grows one size, or keeps its start size once none is left, and the pass ends
+with a round that finds no miss. ``make eco4-estimate-report`` writes the
+tables of run E7.
+
+=================================  ==============  ==============
+Figure                             Every size      Flow's sizes
+=================================  ==============  ==============
+Candidates                         19,082          3,850
+Swaps after the last round         11,203          3,271
+Nets rerouted                      21,344          4,948
+Nets beside them                   33,598          38,100
+Saving at TT                       0.707 mW        0.386 mW
+Share of engine 1.2's power        0.90%           0.49%
+Saving with no floor kept          1.077 mW        0.409 mW
+=================================  ==============  ==============
+
+The plan allows every size of a function. The flow never places the x1p and
+xp sizes, and the second column shows what the sizes of the layout give.
+Every rerouted net keeps at least +40.41 ps of setup at SS in func, and
+every rerouted or neighbouring net at least +5.14 ps of hold at FF in both
+modes. Run E7 gives the swaps by cell and by unit and the slack of each group
+of nets. The list itself, 11,203 cells, is written by ``make eco4-estimate``
+into the build folder.
+
+Stop rule
+---------
+
+If the estimated saving is below 1% of engine 1.2's power (0.79 mW), the job
+stops after the estimate, and its record gives the breakdown and the reason.
+The estimate gave 0.707 mW. The floors, not the candidate list, set this
+figure, since the candidates at their smallest sizes would save 1.077 mW but
+break 17,908 setup floors and 47,806 slew and capacitance checks. ECO 4
+therefore ends at the estimate. Engine 1.2's power goal stays open on its
+listed row.
+
+Had the estimate passed, release 1.4 would have gone on as follows. Engine
+1.4 would keep engine 1.2's worst setup less 2 ps at SS and +3 ps of hold at
+FF in each mode, and its ``[frozen]`` table would keep ports, pins, pin
+order, outline, clock tree, placement and logic from the routed 1.2 engine,
+with goals of no cell added, removed or moved, the listed count resized,
+twice the estimate's nets rerouted, and power at most engine 1.2's figure
+less half the estimated saving. A scripted stage would swap the listed
+cells by query, fill the freed sites, reroute only the nets on the swapped
+cells' pins with every other wire held as special wiring, and repair
+antennas by layer changes only. The top would be the routed 1.3 top with the
+1.4 engines, its goals allowing no change and power at most the 1.3 top's
+figure less eight times half the saving.
+
+The estimate showed one gap in the setup rule. The timer passes a gate's
+worst input slew to its output, so a swap can slow a path that touches no
+rerouted net through a slower slew on another input of a gate on that path.
+In the estimate, 288 nets whose paths stay below +40 ps lost more than 0.5 ps
+this way, up to 5.8 ps (run E7). The engine's worst path fell from +17.98 to
++16.74 ps in the pass, still above the margin of engine 1.2's worst less
+2 ps. A later resizing change must bound every path below its floor, not
+only the nets on the swapped cells' pins.

@@ -10,7 +10,9 @@ only an early sign of the hold work left for the clock tree stage. Overflow is
 the global-route estimate against capacity derated by 25%. Route runs give the
 extracted slack of the flow (R2 from sign-off), hold at the fast corner, and
 the router's violation count; run R5 gives sign-off's figures on the layout of
-R4. Sign-off excerpts stand in signoff_*.txt.
+R4. Sign-off excerpts stand in signoff_*.txt. Run E7 made no layout: its
+figures are the timer's on the routed 1.2 engine with the estimate's swaps
+and wires, and it ended the ECO at its stop rule.
 
 ====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
 Run   Level        Commit    Stage      WNS (ps)  TNS (ps)  Hold      Overflow     DRC    Die (um2)    Record
@@ -40,6 +42,7 @@ E4    hosur_ldpc   f23324a   sign-off   +28.8     0         +3.8      n/a       
 E5    hosur_ldpc   4d0a09f   ECO        +28.8     0         +3.8      n/a          0      406,720      e5_
 E6    ldpc_engine  97ce34f   sign-off   +17.8     0         +4.7      n/a          0      43,227       e6_
 E6    hosur_ldpc   97ce34f   sign-off   +28.8     0         +3.8      n/a          0      406,720      e6_
+E7    ldpc_engine  897d85c   estimate   +16.7     0         +5.1      n/a          n/a    43,227       e7_
 ====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
@@ -60,6 +63,7 @@ E6    hosur_ldpc   97ce34f   sign-off   +28.8     0         +3.8      n/a       
 .. _e4: e4_release.rst
 .. _e5: e5_eco3.rst
 .. _e6: e6_release.rst
+.. _e7: e7_eco4.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
