@@ -2,6 +2,7 @@
 """Tables of the ECO 4 downsizing pass: rounds, swaps by type and unit, and slack before and after."""
 
 import argparse
+import ast
 import collections
 import glob
 import os
@@ -183,8 +184,14 @@ def main():
     engine_table = rst_table(["Mode", "Check", "Start ps", "Estimate ps"], rows)
 
     history = read_table(os.path.join(args.work, "rounds.tsv"), 6)
+    def misses_text(found):
+        counts = ast.literal_eval(found)
+        names = {"setup": "setup", "hold": "hold", "limit": "limits"}
+        return ", ".join(f"{names[key]} {value:,}" for key, value in counts.items()) or "none"
+
     round_table = rst_table(["Round", "Swaps", "Nets rerouted", "Nets beside", "Misses", "Saving mW"],
-                            [(number, swaps_count, rerouted, beside, found, f"{float(value):.4f}")
+                            [(number, f"{int(swaps_count):,}", f"{int(rerouted):,}", f"{int(beside):,}",
+                              misses_text(found), f"{float(value):.4f}")
                              for number, swaps_count, rerouted, beside, found, value in history])
 
     with open(os.path.join(args.out, "tables.rst"), "w") as out:
