@@ -13,9 +13,10 @@ release 1.3 stays the newest release.
 
 The figures come from ``make eco4-breakdown``, ``make eco4-estimate``,
 ``make eco4-estimate ECO4_SIZES=flow`` and ``make eco4-estimate-report``
-with the scripts of commit 897d85c. They ran on the build of engine 1.2 that
-release 1.3 hands off (its GDS has the digest of runs/manifest_1.3.txt) and
-on that engine's sign-off output, whose power of 78.6928 mW equals run E6's.
+with the scripts of commit 897d85c, and the tables with the report script
+of commit a05ba0d. They ran on the build of engine 1.2 that release 1.3
+hands off (its GDS has the digest of runs/manifest_1.3.txt) and on that
+engine's sign-off output, whose power of 78.6928 mW equals run E6's.
 Each timing session of the pass ran on one thread and each power session on
 two, six sessions a round. The two estimates ran side by side and took 24
 and 20 minutes.
