@@ -10,25 +10,14 @@ import shlex
 import subprocess
 import sys
 
+from eco4_estimate import read_table
+
 RUNS = [("func", "slow", "max"), ("shift", "slow", "max"), ("func", "fast", "min"), ("shift", "fast", "min")]
 FLOORS = {"func_slow": 40.0, "func_fast": 5.0, "shift_fast": 5.0}
 
 
 def progress(message):
     print(f"estimate_report: {message}", flush=True)
-
-
-def read_table(path, columns):
-    rows = []
-    with open(path) as table:
-        for line in table:
-            if line.startswith("#") or not line.strip():
-                continue
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != columns:
-                sys.exit(f"estimate_report: FAIL, unreadable line in {path}: {line.rstrip()}")
-            rows.append(fields)
-    return rows
 
 
 def read_power(path):
