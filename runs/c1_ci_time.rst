@@ -200,6 +200,20 @@ s), eco3-mutants (648 s) and mutants-top (635 s), and the chain of the top's
 mutants and either ECO's mutants set the wall time, as it did for release
 1.2 (1,275 s).
 
+ECO 4
+-----
+
+ECO 4 ended at its estimate (run E7), so it adds no step. A clean clone of
+commit 788fde6, which holds the estimate's scripts and the manifest check of
+releases 1.0 to 1.3, ran ``.ci/run`` with an empty HOME while nothing else
+ran on the machine::
+
+   ci: 0 of 32 steps failed, 1331 s wall time, 5142 s of steps
+
+``.ci/run`` ended with 34 passed and 0 failed after 1,331 s of wall time.
+The longest steps were mutants-top (696 s), check (645 s), eco1-mutants
+(634 s) and eco3-mutants (632 s).
+
 Not measured
 ------------
 
