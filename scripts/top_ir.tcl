@@ -54,6 +54,7 @@ puts "top_ir: engine supply pins in $pieces pieces of at most $piece um"
 read_views [dict create slow SS] [list $engine_lef] [dict create slow [dict get $engine_libs slow]]
 puts "top_ir: routed layout and parasitics from $route_dir"
 read_def $route_dir/$design.def
+set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $route_dir/$design.spef
 
