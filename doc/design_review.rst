@@ -201,9 +201,9 @@ resets, and four more cases failed.
      - Low
      - A short core reset during an APB read could let the core capture the
        snapshot again while the APB side samples it.
-     - The core reset lasts at least 72 core cycles and 50 ns (five APB
-       cycles). An assertion checks that the snapshot is stable from
-       acknowledge to capture.
+     - The core reset lasts at least 72 core cycles and five APB cycles
+       (50 ns at 100 MHz). An assertion checks that the snapshot is stable
+       from acknowledge to capture.
      - Cluster bench, run ``test=reset_step,seed=8``, and the snapshot
        stability assertion in ``cdc_handshake``.
 

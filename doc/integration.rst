@@ -421,8 +421,8 @@ asserted.
 ==============  ======================================  =====================================================
 Reset           Minimum length at the pin               Effect when asserted alone
 ==============  ======================================  =====================================================
-``core_rst_n``  72 ``core_clk`` cycles and 50 ns        Engines, dispatcher, collector, counters and
-                                                        configuration return to their reset values, and the
+``core_rst_n``  72 ``core_clk`` cycles and five         Engines, dispatcher, collector, counters and
+                ``apb_clk`` cycles (50 ns at 100 MHz)   configuration return to their reset values, and the
                                                         codewords in the cluster are lost. ``s_axis_tready``
                                                         and ``m_axis_tvalid`` are low, and a codeword partly
                                                         sent on m_axis ends without its status beat. An APB
@@ -434,9 +434,13 @@ Reset           Minimum length at the pin               Effect when asserted alo
 
 At power-up, assert both, which returns everything to its reset value. The
 specification sets no order between the two, and either may be asserted alone
-at any time. The 50 ns of the core reset let the APB side finish a read
-capture before the core can answer again. In shift mode 72 core cycles last
-360 ns.
+at any time. The five ``apb_clk`` cycles of the core reset let the APB side
+finish a read capture before the core can answer again. In shift mode 72 core
+cycles last 360 ns.
+
+``apb_clk`` may stop between accesses while ``core_clk`` runs, and both
+streams and the counters go on. It must run from the setup cycle of an
+access to its ``apb_pready``, and while ``apb_rst_n`` is low.
 
 Scan
 ====

@@ -65,9 +65,11 @@ The symbol field (three candidates with their reliabilities) is given in the
 HOSUR-LDPC specification, section Symbol field. The first beat after a reset
 and the first beat after the end of a codeword start a new codeword.
 
-``s_axis_tready`` is low during a core reset and while the dispatcher waits
-at the start of a codeword for an idle engine. Once a codeword has an engine,
-each of its beats is accepted without wait. The input has no buffer beyond a
+While a codeword start waits for an idle engine, the skid still takes up to
+two beats, and ``s_axis_tready`` may be high or low in any cycle of the wait
+and in the cycle in which the codeword takes its engine. From the next cycle
+each beat of that codeword is accepted without wait, and outside a wait and a
+core reset ``s_axis_tready`` is high. The input has no buffer beyond a
 skid of two beats, so the cluster keeps up with one codeword every 432 cycles
 only while the engines do (see the HOSUR-LDPC specification, section Why P
 is 12).
@@ -134,11 +136,11 @@ APB registers
 The slave answers with ``apb_pready`` and ``apb_pslverr`` and has no byte
 strobes. It registers ``apb_psel`` and starts an access in the first cycle in
 which the registered select is high, so ``apb_penable`` is not used. Every
-access crosses to the core domain and back. At idle ``apb_pready`` rises after
-five wait cycles (a write took 91 core cycles and a read 92 from the setup
-cycle to ``apb_pready`` in run ``test=reset_step,seed=8``), and it stays low
-for as long as the core is in reset. A write completes once the core holds
-the new value, and a read returns the value of the core.
+access crosses to the core domain and back. At idle, and at the rated clocks,
+``apb_pready`` rises after five wait cycles, so an access completes at the
+seventh ``apb_clk`` edge after its setup cycle begins. ``apb_pready`` stays
+low for as long as the core is in reset. A write completes once the core
+holds the new value, and a read returns the value of the core.
 
 An access that is refused completes with ``apb_pslverr`` high, has no effect
 and reads 0. Writes read 0 as well. ``apb_prdata`` and ``apb_pslverr`` keep
@@ -285,20 +287,23 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``core_rst_n`` alone
      - Engines, dispatcher, collector, counters and configuration return to
        their reset values, and codewords in the cluster are lost.
-       ``s_axis_tready`` and ``m_axis_tvalid`` are low. A codeword partly
-       sent on m_axis ends without its status beat, and the host must drop
-       it. The next beat accepted on s_axis starts a new codeword. An APB
-       access in progress waits. A read then returns a value current at
-       some cycle between its setup cycle and its ``apb_pready``, which is
-       the value before the reset only if the core answered before the
-       reset. A write has either taken effect before the reset, which
-       undoes it, or takes effect after the reset, and a read shows which.
-       A counter write then clears its counter after the reset, so a
-       status beat accepted after the reset and before the write's
+       ``s_axis_tready`` and ``m_axis_tvalid`` fall at the fifth ``core_clk``
+       edge after ``core_rst_n`` falls and stay low while the reset lasts,
+       and a transfer at that edge or an earlier one is taken before the
+       reset. A codeword partly sent on m_axis ends without its status beat,
+       and the host must drop it. The next beat accepted on s_axis starts a
+       new codeword. An APB access in progress waits. A read then returns a
+       value current at some cycle between its setup cycle and its
+       ``apb_pready``, which is the value before the reset only if the core
+       answered before the reset. A write has either taken effect before the
+       reset, which undoes it, or takes effect after the reset, and a read
+       shows which. A counter write then clears its counter after the reset,
+       so a status beat accepted after the reset and before the write's
        ``apb_pready`` may or may not be counted.
    * - ``apb_rst_n`` alone
-     - The APB side returns to idle, with ``apb_pready`` and
-       ``apb_pslverr`` low. Configuration and counters keep their values,
+     - The APB side returns to idle. ``apb_prdata``, ``apb_pslverr`` and
+       ``apb_pready`` clear at the fourth ``apb_clk`` edge after
+       ``apb_rst_n`` falls. Configuration and counters keep their values,
        and both streams go on. A write cut by the reset may or may not have
        taken effect. A handshake already at the core finishes there on its
        own. A counter write cut by the reset either clears its counter once,
@@ -311,6 +316,10 @@ An access that starts in the first cycle after either reset ends waits until
 the logic behind it is out of reset and then completes normally. The
 minimum length of each reset is given in the HOSUR-LDPC specification,
 section Resets.
+
+``apb_clk`` may stop between accesses while ``core_clk`` runs, and both
+streams and the counters go on. It must run from the setup cycle of an
+access to its ``apb_pready``, and while ``apb_rst_n`` is low.
 
 Changes from release 1.0
 ========================

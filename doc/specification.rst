@@ -514,9 +514,12 @@ sends the beats, the tag and the framing flag on the load bus of the row
 (row 0 for engines 0 to 3, row 1 for engines 4 to 7), with one load_valid for
 each engine. A load bus takes one cycle from its strip register to the pin
 register of the engine. On a late tlast the dispatcher raises load_last and
-load_framing with beat 432 and drops the remaining beats. It holds
-``s_axis_tready`` low only while it waits at a codeword start for an idle
-engine, or while the core is in reset.
+load_framing with beat 432 and drops the remaining beats. While a codeword
+start waits for an idle engine, the skid still takes up to two beats, and
+``s_axis_tready`` may be high or low in any cycle of the wait and in the
+cycle in which the codeword takes its engine. From the next cycle each beat
+of that codeword is accepted without wait, and outside a wait and a core
+reset ``s_axis_tready`` is high.
 
 The dispatcher keeps its own copy of the configuration registers. Each beat
 is paired with the copy as it stands in the cycle in which the beat is
@@ -866,12 +869,12 @@ uses a synchronous reset. No flop has an asynchronous reset. Control state is
 reset. Data registers that the next load rewrites need no reset, and the held
 snapshot register has none by design.
 
-==============  =========================
+==============  =====================================================================
 Reset           Minimum length at the pin
-==============  =========================
-``core_rst_n``  72 ``core_clk`` cycles and 50 ns (five ``apb_clk`` cycles)
+==============  =====================================================================
+``core_rst_n``  72 ``core_clk`` cycles and five ``apb_clk`` cycles (50 ns at 100 MHz)
 ``apb_rst_n``   4 ``apb_clk`` cycles
-==============  =========================
+==============  =====================================================================
 
 Both edges of a reset pass the same synchronizer stages, so the logic sees
 the reset for as many cycles as the pin, give or take one. The engines get
@@ -883,9 +886,10 @@ The length of the core reset is set by the APB handshake. Once the APB side
 has sampled the acknowledge of a read, it needs up to five ``apb_clk`` cycles
 to capture the held snapshot and withdraw its request. A core that left reset
 earlier would see the request still raised and load the snapshot again while
-the APB side samples it. The core reset must therefore last 50 ns. 72 cycles
-at the pin give at least 71 cycles at the logic, which is 50.3 ns at 0.709 ns.
-In shift mode 72 cycles last 360 ns.
+the APB side samples it. The core reset must therefore last five ``apb_clk``
+cycles. At the rated clocks these are 50 ns, which 72 ``core_clk`` cycles
+cover, since 72 cycles at the pin give at least 71 cycles at the logic, 50.3 ns
+at 0.709 ns. In shift mode 72 cycles last 360 ns.
 
 The APB reset withdraws the request of the handshake. Four cycles at the pin
 keep the APB logic in reset until the withdrawn request has reached the core
