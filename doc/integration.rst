@@ -543,7 +543,7 @@ Static drop                            Share  VDD                  VSS          
 =====================================  =====  ===================  ===================  ======
 Engine, sign-off                       1%     0.968% (6.78 mV)     0.932% (6.52 mV)     R10
 Cluster, sign-off                      2%     1.280% (8.96 mV)     1.278% (8.95 mV)     R10
-Cluster, ``make top-ir``               2%     0.627%               0.560%               R10
+Cluster, ``make top-ir``               2%     0.626%               0.560%               E8
 =====================================  =====  ===================  ===================  ======
 
 The cluster's worst drop lies at the middle of an engine, where the M7 straps

@@ -43,6 +43,8 @@ E5    hosur_ldpc   4d0a09f   ECO        +28.8     0         +3.8      n/a       
 E6    ldpc_engine  97ce34f   sign-off   +17.8     0         +4.7      n/a          0      43,227       e6_
 E6    hosur_ldpc   97ce34f   sign-off   +28.8     0         +3.8      n/a          0      406,720      e6_
 E7    ldpc_engine  897d85c   estimate   +16.7     0         +5.1      n/a          n/a    43,227       e7_
+E8    ldpc_engine  5fd35bd   sign-off   +17.8     0         +4.7      n/a          0      43,227       e8_
+E8    hosur_ldpc   5fd35bd   sign-off   +28.8     0         +3.8      n/a          0      406,720      e8_
 ====  ===========  ========  =========  ========  ========  ========  ===========  =====  ===========  =========
 
 .. _s1: s1_engine_synthesis.rst
@@ -64,6 +66,7 @@ E7    ldpc_engine  897d85c   estimate   +16.7     0         +5.1      n/a       
 .. _e5: e5_eco3.rst
 .. _e6: e6_release.rst
 .. _e7: e7_eco4.rst
+.. _e8: e8_deck_and_drop.rst
 
 The synthesis slack is the raw figure before the layout buffers long nets; the
 synthesis tool's own layout estimate met the period in both S1 and S2.
@@ -81,7 +84,9 @@ routed 1.0 engine and 1.1 top (configurations ``ldpc_engine_eco2`` and
 clean checkout of release 1.2 and signs off its two levels. Run E5 makes ECO 3
 in metal on the routed 1.2 top (configuration ``hosur_ldpc_eco3``), and the
 release run E6 rebuilds every level from a clean checkout of release 1.3 and
-signs off engine 1.2 and the 1.3 top. Each release's
+signs off engine 1.2 and the 1.3 top. Run E8 rebuilds and signs off the same
+levels from a later commit whose layouts are unchanged, and runs the rule
+deck on the 1.0 to 1.2 tops again. Each release's
 hand-off manifest stands in manifest_1.0.txt, manifest_1.1.txt,
 manifest_1.2.txt and manifest_1.3.txt. The
 release run R10 gives sign-off's figures at both levels on layouts that
