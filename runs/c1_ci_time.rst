@@ -214,6 +214,19 @@ ran on the machine::
 The longest steps were mutants-top (696 s), check (645 s), eco1-mutants
 (634 s) and eco3-mutants (632 s).
 
+Timing ECO scripts removed
+--------------------------
+
+A clean clone of commit 5fd35bd, which removes the two timing ECO scripts
+that no step ran, ran ``.ci/run`` with an empty HOME while the release
+rebuild of run E8 shared the machine::
+
+   ci: 0 of 32 steps failed, 1354 s wall time, 5279 s of steps
+
+``.ci/run`` ended with 34 passed and 0 failed after 1,354 s of wall time.
+The longest steps were check (802 s), mutants-top (692 s), eco3-mutants
+(662 s) and eco1-mutants (661 s).
+
 Not measured
 ------------
 
